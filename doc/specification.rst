@@ -1,0 +1,710 @@
+.. =============================================================================
+.. specification.rst
+.. Meadowfoam-DMS block specification
+.. =============================================================================
+
+######################################
+Meadowfoam-DMS Demosaic, Specification
+######################################
+
+1 Design
+========
+
+Meadowfoam-DMS converts the dual-conversion-gain RGBW mosaic of a 1,920 x 1,280
+automotive HDR sensor into 16-bit linear RGB at 60 frames/s. It takes two
+pixels a clock on an AXI4-Stream input and gives two RGB pixels a clock on an
+AXI4-Stream output, at 115 MHz in IHP SG13G2. It is one flat block named
+``meadowfoam``. Ports and registers are specified in the interface document
+(Meadowfoam-DMS Interface), which also gives the outcome of every request that
+can meet another on one address or resource.
+
+The datapath is a chain of three window stages, each fed by a line buffer in
+single-port SRAM. Table 1 lists the units in data-flow order.
+
+.. table:: Table 1. Units
+
+   ======================  ==================  =====================================================  ======
+   Unit                    Module              Function                                               Macros
+   ======================  ==================  =====================================================  ======
+   Input stage             ``stream_in``       AXI4-Stream slave, black level, framing, flush lines
+   Raw line buffer         ``raw_linebuf``     two lines of both gain planes                          4
+   Gain merge              ``gain_merge``      3x3 window, gain scaling, noise-weighted blend
+   Merged line buffer      ``merged_linebuf``  four lines of merged samples                           4
+   White reconstruction    ``white_recon``     5x5 window, edge-directed white interpolation
+   White line buffer       ``white_linebuf``   two lines of white                                     2
+   Color reconstruction    ``color_recon``     3x3 window, color-to-white ratio, saturation fallback
+   Output stage            ``stream_out``      AXI4-Stream master with skid buffer
+   Register file           ``axil_regs``       AXI4-Lite slave
+   Memory BIST             ``mbist_ctrl``      March C- sequencer, one collar a macro
+   TAP                     ``jtag_tap``        IEEE 1149.1 controller
+   ======================  ==================  =====================================================  ======
+
+2 Mosaic and sample format
+==========================
+
+2.1 Color pattern
+-----------------
+
+The sensor's color filter array repeats a 2 x 2 tile with one white site.
+Row 0, column 0 of every frame is white. Table 2 gives the tile, with ``y`` the
+row and ``x`` the column, both counted from 0 at the top left.
+
+.. table:: Table 2. Color of a site
+
+   ============  ===========  ===========
+   Site          ``x`` even   ``x`` odd
+   ============  ===========  ===========
+   ``y`` even    W            R
+   ``y`` odd     B            G
+   ============  ===========  ===========
+
+Every 3 x 3 neighborhood therefore holds every color. Around a site of color
+C, the own color occurs once (the center), the color in the same row twice,
+the color in the same column twice and the diagonal color four times. A beat
+carries one even and one odd column of one row, so a beat of an even row is
+(W, R) and a beat of an odd row is (B, G).
+
+2.2 Input sample
+----------------
+
+A pixel is a 12-bit high-gain code ``HG`` and a 12-bit low-gain code ``LG``.
+The input stage subtracts the black levels of the frame, clamping at zero:
+
+.. code-block:: text
+
+   hg = max(HG - BLACK_HG, 0)
+   lg = max(LG - BLACK_LG, 0)
+
+All later arithmetic uses ``hg`` and ``lg``. Every value below is an unsigned
+integer, and every shift is a logical right shift of a non-negative value.
+
+2.3 Edge replication
+--------------------
+
+Windows reach at most two rows or columns beyond the center. A window
+position outside the frame takes the sample two positions nearer the frame in
+the same direction: row -1 reads row 1, row -2 reads row 0, row ``H`` reads
+row ``H-2`` and row ``H+1`` reads row ``H-1``, with ``H`` the frame height.
+Columns follow the same rule with the line length. Every replicated sample
+therefore has the color of the site it stands for. The same rule holds in the
+gain-merge, white and color windows.
+
+3 Arithmetic
+============
+
+Settings are named as in the interface document. Each frame is processed
+with the settings copied at its start of frame (section 5.3).
+
+3.1 Gain merge
+--------------
+
+For each site, gain merge takes the 3 x 3 neighborhood of ``hg`` and the
+center's ``lg``.
+
+.. code-block:: text
+
+   lg_scaled = min((lg * GAIN_RATIO + 128) >> 8, 65535)      GAIN_RATIO in 5.8 fixed point
+   level     = max of hg over the 3 x 3 neighborhood
+   excess    = max(level - BLEND_START, 0)
+   t         = min((excess * BLEND_SLOPE) >> 4, 256)
+   w         = 256 - t                                          weight of the high-gain sample
+   blend     = min((w * hg + t * lg_scaled + 128) >> 8, 65535)
+   saturated = (hg >= SAT_HG) or (lg >= SAT_LG)                 center site only
+   merged    = max(lg_scaled, KNEE)           if saturated
+   merged    = min(blend, KNEE - 1)           otherwise (KNEE - 1 is 0 when KNEE is 0)
+
+The noise model (``BLEND_START``, ``BLEND_SLOPE``) hands the blend from the
+high-gain to the low-gain sample as the brightest sample of the neighborhood
+approaches the high-gain limit, where the high-gain sample stops being the
+less noisy one. A merged value at or above ``KNEE`` marks a site where either
+gain saturated, and every other site lies below ``KNEE``. The clamps move
+samples within the noise band around the knee only.
+
+3.2 White reconstruction
+------------------------
+
+At a white site the white value is the merged center sample. At every other
+site it is interpolated along the direction of least change within the 5 x 5
+merged neighborhood. ``M(dy, dx)`` is the merged sample at row offset ``dy``
+and column offset ``dx`` from the center, after edge replication.
+
+Table 3 defines the directions in the order in which they are tested.
+``WHITE_DIRECTIONS`` (2 to 8) selects the first entries of the table. The
+gradient of a direction is the sum of three absolute differences between
+samples of one color, taken along the direction's vector ``v`` through the
+center and through two points offset by ``n``:
+
+.. code-block:: text
+
+   gradient(v) = |M(-v) - M(+v)| + |M(n - v) - M(n + v)| + |M(-n - v) - M(-n + v)|
+
+.. table:: Table 3. Directions
+
+   =====  =========  ===========  ===========
+   Index  Name       ``v``        ``n``
+   =====  =========  ===========  ===========
+   0      H          (0, 1)       (1, 0)
+   1      V          (1, 0)       (0, 1)
+   2      D          (1, 1)       (1, -1)
+   3      A          (1, -1)      (1, 1)
+   4      H2         (1, 2)       (1, 0)
+   5      V2         (2, 1)       (0, 1)
+   6      A2         (2, -1)      (0, 1)
+   7      D2         (1, -2)      (1, 0)
+   =====  =========  ===========  ===========
+
+Vectors are (row, column) and every sample of the table lies within the 5 x 5
+neighborhood. The chosen direction is the one with the least gradient, and
+the lowest index wins a tie. The white value is then the estimate that Table 4
+gives for the site's color and the chosen direction, built from the white
+samples of the neighborhood:
+
+.. code-block:: text
+
+   pair(a, b)       = (M(a) + M(b) + 1) >> 1
+   quad(a, b, c, d) = (M(a) + M(b) + M(c) + M(d) + 2) >> 2
+
+.. table:: Table 4. White estimates
+
+   ======  =====================================  ==============================================
+   Site    Estimate                               Used for directions
+   ======  =====================================  ==============================================
+   R       pair((0,-1), (0,1))                    H, H2, D2
+   R       pair((-2,-1), (2,1))                   D, V2
+   R       pair((-2,1), (2,-1))                   A, A2
+   R       quad((-2,-1), (2,1), (-2,1), (2,-1))   V
+   B       pair((-1,0), (1,0))                    V, V2, A2
+   B       pair((-1,-2), (1,2))                   D, H2
+   B       pair((-1,2), (1,-2))                   A, D2
+   B       quad((-1,-2), (1,2), (-1,2), (1,-2))   H
+   G       pair((-1,-1), (1,1))                   D, H2, V2
+   G       pair((-1,1), (1,-1))                   A, A2, D2
+   G       quad((-1,-1), (1,1), (-1,1), (1,-1))   H, V
+   ======  =====================================  ==============================================
+
+Each direction uses the pair of white samples nearest to it in angle, and the
+mean of two pairs where two lie equally near.
+
+3.3 Color reconstruction
+------------------------
+
+Color reconstruction takes the 3 x 3 neighborhoods of the merged samples and
+of the white values around each site. For each color X of R, G and B:
+
+- At a site of color X, the output X is the merged center sample.
+- Otherwise, ``S`` is the sum of the merged samples of color X in the
+  neighborhood and ``T`` the sum of the white values at the same sites (two
+  or four sites, section 2.1).
+- The site is saturated when any of the nine merged samples is at or above
+  ``KNEE``. A saturated site takes the plain mean of color X:
+  ``(S + 1) >> 1`` over two sites and ``(S + 2) >> 2`` over four.
+- Any other site takes white times the ratio of the sums, with ``Wc`` the
+  white value at the center:
+
+.. code-block:: text
+
+   Q = 4095                           if S >= 2 * T        (T = 0 included)
+   Q = floor(S * 2048 / T)            otherwise            12-bit ratio, 1.11 fixed point
+   X = min((Wc * Q + 1024) >> 11, 65535)
+
+The ratio saturates at 4095 (just under 2.0). A white site outputs all three
+colors by these rules, and another site outputs two of them.
+
+4 Data flow and pipeline
+========================
+
+4.1 Line buffers
+----------------
+
+All ten macros are ``RM_IHPSG13_1P_512x64_c2_bm_bist``. Each buffer is read and
+rewritten at the beat rate through one port, so it is split by beat parity:
+even beats live in half of its macros and odd beats in the other half. A
+macro reads the column of its beat and writes the column back on a later
+clock on which it does not read, once the read word has been captured. A
+word holds one column of two stacked lines, and the write-back shifts the word
+by one line with the new line on top, so only the newest line travels from
+the logic. Table 5 gives the organization.
+
+.. table:: Table 5. Line buffers
+
+   ======  =====================================================  ==============================  =================
+   Buffer  Macros                                                 Word                            Words at 1,920
+   ======  =====================================================  ==============================  =================
+   Raw     HG even, LG even, HG odd, LG odd                       2 lines x 2 pixels x 12 bits    480 of 512
+   Merged  lines 1-2 even, lines 3-4 even, 1-2 odd, 3-4 odd       2 x 2 x 16 bits                 480
+   White   even, odd                                              2 x 2 x 16 bits                 480
+   ======  =====================================================  ==============================  =================
+
+A line with an odd number of beats would give its even macros one access too
+many a line. The last column of such a line is therefore held in registers
+beside the window instead of in the macros.
+
+Every ``A_DOUT`` bit is captured by a flip-flop at the macro with no logic in
+front of it. The macros' ``A_CLK`` and ``A_BIST_CLK`` share one gated clock,
+enabled by the pipeline advance or by MBIST activity.
+
+4.2 Windows and latency
+-----------------------
+
+The output row ``y`` leaves while input row ``y + 4`` enters: one line in the
+raw 3 x 3 window, two in the merged 5 x 5 window and one in the white 3 x 3
+window. A window holds three beats, and its center beat lags the newest by one
+beat. After the last beat of a line the window shifts once more on the next
+clock if no beat arrives, so the end of a line leaves with the same latency as
+the rest. Table 6 gives the pipeline budget in clocks.
+
+.. table:: Table 6. Pipeline budget
+
+   ============================================  ======
+   Stage                                         Clocks
+   ============================================  ======
+   Input register and black level                2
+   Raw buffer read and gain merge                6
+   Merged buffer read and white reconstruction   10
+   White buffer read                             2
+   Color reconstruction, window to RGB           12 at most
+   Output register                               1
+   Window centering, three windows               4
+   Total                                         37
+   ============================================  ======
+
+The latency of a pixel is the clock on which its output beat is transferred,
+minus the clock on which its input beat was transferred, minus four input line
+periods. It is at most 40 clocks and is the same for every pixel of every
+frame while ``m_axis_tready`` is high and lines follow each other at a
+constant period.
+
+Color reconstruction takes the merged samples of its three rows from the
+merged buffer's read, together with the white value computed from the same
+read, so the two windows always meet on the same pixels.
+
+4.3 Frames, flush lines and throughput
+--------------------------------------
+
+Row counters run across the frame boundary. The first four lines of a frame
+that follows at once push out the last four lines of the frame before it, and
+the windows replicate that frame's bottom edge. Back-to-back lines and frames
+with no blanking therefore stream at two pixels a clock.
+
+When no further line arrives, the last four lines are pushed out by flush
+lines. The input stage measures the longest line period of the frame (from
+one accepted first beat of a line to the next). When the last line of a frame
+has started and no start of frame has been accepted for that period plus two
+clocks, the input stage starts a flush line. A flush line issues one beat a
+clock for the frame's line length and then waits for the rest of the period.
+Up to four flush lines follow each other at the measured period. A start of
+frame that arrives while a flush line issues its beats waits until that flush
+line's last beat (``s_axis_tready`` low), and one that arrives between flush
+lines is accepted at once. A readout whose line starts lie at most two clocks
+later than the longest period of the frame therefore sees no backpressure,
+whether it has no vertical blanking or at least four line times of it.
+Flush lines produce no output.
+
+4.4 Backpressure
+----------------
+
+When ``m_axis_tready`` is low, the skid buffer of the output stage fills and
+the whole pipeline stalls through its clock gates, and ``s_axis_tready``
+falls. The pipeline restarts as soon as the skid buffer has room again.
+Latency and throughput are specified with ``m_axis_tready`` high.
+
+5 Clocks, resets and modes
+==========================
+
+5.1 Clocks
+----------
+
+Table 7 lists the clocks. Setup uncertainty is 0.26 ns and hold uncertainty
+50 ps in every mode, with 5% OCV derates early and late.
+
+.. table:: Table 7. Clocks
+
+   ===============  ===================  ==========================================================
+   Clock            Period               Domain
+   ===============  ===================  ==========================================================
+   ``clk``          8.695 ns (115 MHz)   datapath, line buffers, MBIST, scan shift
+   ``axil_aclk``    17.39 ns (57.5 MHz)  register file, ``clk`` divided by two with rising edges aligned
+   ``tck``          50 ns (20 MHz)       TAP, asynchronous to both
+   ===============  ===================  ==========================================================
+
+The ``clk`` and ``axil_aclk`` domains are timed as synchronous. MBIST requests
+and status cross between ``tck`` and ``clk`` through two-stage synchronizers
+with a four-phase handshake.
+
+5.2 Resets
+----------
+
+Each of ``rst_n`` and ``axil_aresetn`` enters its domain through a reset
+synchronizer. The synchronizer's output clears the port handshake flip-flops
+at once, so the port closes as the reset is asserted. The rest of the domain
+takes the reset one clock later on its own clock edge and leaves it
+synchronously. The TAP's flip-flops are all reset directly by ``trst_n``, so
+the TAP and its MBIST request return to idle without a TCK edge and the first
+TCK edge after release counts. In scan mode the synchronizers are bypassed.
+What each reset does alone is given in the interface document, section 5.
+
+5.3 Frame settings
+------------------
+
+The input stage copies every frame setting into one snapshot on the clock on
+which it accepts a start of frame. Each later stage loads its working copy
+from the stage before it when the first row of the frame reaches it. A
+register written during a frame therefore applies from the next start of
+frame on, to whole frames only. A change of line length or frame height holds
+``s_axis_tready`` low at the next start of frame until four flush lines of the
+old geometry have run.
+
+5.4 Modes
+---------
+
+.. table:: Table 8. Modes
+
+   =========  ===============================================  ======================================
+   Mode       Clocks                                           Case analysis
+   =========  ===============================================  ======================================
+   ``func``   as Table 7                                       ``scan_mode`` = 0, ``scan_enable`` = 0
+   ``shift``  every clock port at one 40 ns waveform           ``scan_mode`` = 1, ``scan_enable`` = 1
+   ``bist``   as Table 7                                       as ``func``, MBIST active held at 1
+   =========  ===============================================  ======================================
+
+6 Test
+======
+
+6.1 Scan
+--------
+
+Every register is in one of eight scan chains, balanced to within one
+flip-flop and stitched by location, with ``scan_in[7:0]`` and
+``scan_out[7:0]`` on the south edge. Clock gates are ``sg13g2_slgcp_1`` with
+``scan_enable`` on their test input. In scan mode both memory enables of every
+macro are held low, and the reset synchronizers are bypassed.
+
+6.2 Memory BIST
+---------------
+
+One sequencer runs a March C- test on all ten macros at once, with solid
+data backgrounds:
+
+.. code-block:: text
+
+   up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0)
+
+A collar at each macro registers the broadcast command and compares the
+captured ``A_DOUT`` with the expected word on the next clock. A mismatch sets
+that macro's fail flag, which stays set until the next run starts. MBIST is
+started and read from the TAP and from the register file, and its effect on
+the datapath is given in the interface document. ``A_BIST_EN`` changes only
+with both memory enables low on the clock before and the clock after.
+
+6.3 TAP
+-------
+
+The TAP is an IEEE 1149.1 controller with the BYPASS, IDCODE and MBIST
+instructions. It has no boundary-scan register, because the block's ports lie
+inside the chip.
+
+7 Floorplan
+===========
+
+7.1 Outline
+-----------
+
+The block is a rectangle 1.4 times as tall as it is wide, sized for a
+starting utilization of 53%. Utilization is the area of the standard cells
+and macros over the core area, as OpenROAD reports it, with the cells counted
+as placed at the floorplan after the scan flip-flops have been substituted.
+The core follows from the two areas. The die adds a margin of 10 um on the
+west and east and 14 um on the south and north, which keeps the 1.4:1 ratio.
+
+.. code-block:: text
+
+   A_macros = 10 x 784.48 um x 191.34 um  = 1.501 mm2
+   A_core   = (A_cells + A_macros) / 0.53
+   W_core   = sqrt(A_core / 1.4)
+   H_core   = 1.4 x W_core
+   W_die    = W_core + 20 um
+   H_die    = H_core + 28 um
+
+The floorplan script rounds the core to whole sites (0.48 um) and rows
+(3.78 um). Table 9 applies the formulas to the planned cell area of 0.58 mm2.
+That area is an estimate, and Tables 9 and 10 are recomputed with the trial
+synthesis figure before the outline is fixed at RTL freeze.
+
+.. table:: Table 9. Outline from the planned cell area
+
+   ==================================  ======================  ==================================================
+   Quantity                            Value                   Note
+   ==================================  ======================  ==================================================
+   Cell area ``A_cells``               0.58 mm2                estimate, replaced by the trial synthesis figure
+   Macro area ``A_macros``             1.501 mm2
+   Core area                           3.926 mm2               estimate
+   Core, width x height                1,674.7 x 2,344.6 um    estimate
+   Die, width x height                 1,694.7 x 2,372.6 um    estimate
+   Logic band width                    890.2 um                core width less one macro length, estimate
+   Channel height                      85.4 um                 section 7.2, estimate
+   Column margin with 80 um channels   27.2 um                 section 7.2, estimate
+   ==================================  ======================  ==================================================
+
+7.2 Macro column
+----------------
+
+The ten macros stand in one column against the east core edge, from the
+south core edge to the north core edge, in five facing pairs. In each pair
+the northern macro is placed in R0 with its pins facing south and the
+southern macro in MX with its pins facing north, and the two share the
+channel between them. Macros are never rotated. Their supply pins are Metal4
+stripes running north-south across the macro, and the east-west Metal5 straps
+of the grid can only connect to them where they cross. Pairs meet back to
+back with a gap of at least 1 um. The macro's Metal2 shapes end 0.025 um from
+its back edge, so two macros placed edge to edge break Metal2 spacing, and
+1 um clears the largest Metal2 spacing of the kit (0.60 um).
+
+The channel height follows from the core height:
+
+.. code-block:: text
+
+   h_channel = (H_core - 10 x 191.34 um - 4 x 1 um) / 5        at least 80 um
+
+The floorplan script computes it and stops when it falls under 80 um. An
+80 um channel holds about 190 tracks on each of Metal3 and Metal5, enough
+for the 232 nets at the mouth of the white channel and the local wiring of
+its cells. At the planned cell area the channels are 85.4 um high. With
+80 um channels the column needs 2,317.4 um of the 2,344.6 um core height, a
+margin of 27.2 um, and the margin is gone below a cell area of 0.532 mm2.
+
+Table 10 lists the column from north to south, with the macro indices of the
+interface document and the channel heights above the south core edge at the
+planned cell area.
+
+.. table:: Table 10. Macro column (estimate)
+
+   ============  ===============================  ===============================  ====================
+   Pair          North macro, R0                  South macro, MX                  Channel (um)
+   ============  ===============================  ===============================  ====================
+   Raw even      0, raw, high gain, even          1, raw, low gain, even           2,067.8 to 2,153.2
+   Raw odd       2, raw, high gain, odd           3, raw, low gain, odd            1,598.7 to 1,684.1
+   Merged even   4, merged, lines 1-2, even       5, merged, lines 3-4, even       1,129.6 to 1,215.0
+   Merged odd    6, merged, lines 1-2, odd        7, merged, lines 3-4, odd        660.5 to 745.9
+   White         8, white, even                   9, white, odd                    191.3 to 276.8
+   ============  ===============================  ===============================  ====================
+
+A channel contains the ``A_DOUT`` capture flip-flops of its two macros along
+their pins, their write-data and address registers and their BIST collars. No
+signal crosses a macro north-south, because Metal1 to Metal4 are blocked,
+Metal5 runs east-west and TopMetal1 is kept for the grid. Over a macro,
+Metal3 is blocked and Metal4 holds the supply stripes, so no net can climb to
+Metal5 there either. The nets of a channel therefore leave westward on Metal3
+and Metal5 within the channel.
+
+7.3 Pins
+--------
+
+Both streams use the west edge. The input group faces the input stage in the
+north and the output group faces the output stage in the south-west. The
+south pins lie west of the macro column, next to the units that use them,
+because the lowest macro's back edge lies on the south core edge. The only
+supply pins are the taps of section 8.3. Table 11 gives the order.
+
+.. table:: Table 11. Pin order
+
+   ======  ================  =====  ==========================================================================
+   Edge    Group             Pins   Order
+   ======  ================  =====  ==========================================================================
+   West    Input bits        48     ``s_axis_tdata[0]`` to ``s_axis_tdata[47]``, from the north corner south
+   West    Input controls    4      ``s_axis_tuser``, ``s_axis_tlast``, ``s_axis_tvalid``, ``s_axis_tready``
+   West    Output bits       96     ``m_axis_tdata[0]`` to ``m_axis_tdata[95]``
+   West    Output controls   4      ``m_axis_tuser``, ``m_axis_tlast``, ``m_axis_tvalid``, ``m_axis_tready``
+   South   AXI4-Lite         98     ``s_axil_aw*``, ``s_axil_w*``, ``s_axil_b*``, ``s_axil_ar*``, ``s_axil_r*``, from the west
+   South   TAP               3      ``tap_tms``, ``tap_tdi``, ``tap_tdo``
+   South   Clocks            3      ``clk``, ``axil_aclk``, ``tck``
+   South   Resets            3      ``rst_n``, ``axil_aresetn``, ``trst_n``
+   South   Scan              18     ``scan_enable``, ``scan_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+   ======  ================  =====  ==========================================================================
+
+7.4 Unit placement
+------------------
+
+The logic band fills the west of the core in data-flow order, and every unit
+lies opposite the channels that it reads and writes. The input stage and gain
+merge lie opposite the raw channels, near the input pins. White
+reconstruction lies opposite the merged channels, and color reconstruction
+with its dividers opposite the white channel. The output stage lies at the
+south-west by the output pins. The register file, TAP, MBIST sequencer and
+reset synchronizers lie along the south edge by their pins, where the ``clk``
+root also enters. The floorplan script finds macros, pins and units by query
+and gives each unit its region.
+
+7.5 Routing layers
+------------------
+
+Signals use Metal1 to Metal5, and the grid uses Metal5 and TopMetal1 above
+the Metal1 followpins. TopMetal2 belongs to the chip, and the block draws
+nothing on it. Table 12 gives the use of each layer.
+
+.. table:: Table 12. Layers
+
+   ===========  ============  ======================================================================
+   Layer        Direction     Use
+   ===========  ============  ======================================================================
+   Metal1       east-west     cell wiring, followpins
+   Metal2       north-south   signals, blocked over the macros
+   Metal3       east-west     signals, blocked over the macros
+   Metal4       north-south   signals, blocked over the macros except for their supply pins
+   Metal5       east-west     signals in the band and channels, grid over the macro bodies and band
+   TopMetal1    north-south   grid and tap pins
+   TopMetal2    east-west     chip only
+   ===========  ============  ======================================================================
+
+8 Power grid
+============
+
+8.1 Peak load
+-------------
+
+The grid is designed for the peak load, the higher of two cases: a frame of
+maximum texture with no blanking, and MBIST on all ten macros at once. In
+both cases every macro makes one access a clock, half of them reads and half
+writes, since March C- also reads five times and writes five times an
+address. Table 13 estimates both from the typical Liberty models (1.20 V,
+25 C). The macro figures are read from the ``A_CLK`` pin of the macro's
+model, 68.8967 pJ for a read (``A_MEN & !A_WEN & A_REN``) and 80.0160 pJ
+for a write (``A_MEN & A_WEN & !A_REN``), and from its ``A_DIN`` pins,
+0.2260 pJ for a rising and 0.1028 pJ for a falling toggle. Macro leakage
+(0.4 uW each) is left out. The logic figure rests on the planned structures,
+about 5,000 registers whose clock pins alone take 14.7 mW, and is replaced by
+the power check on the final netlist.
+
+.. table:: Table 13. Peak load (estimate)
+
+   ===================================================================  ===========  ================================
+   Load                                                                 Functional   MBIST
+   ===================================================================  ===========  ================================
+   Macro accesses, ten macros at 74.46 pJ on average and 115 MHz        85.6 mW      85.6 mW
+   Macro data inputs, 576 bits in use, a quarter of them toggling        2.7 mW       0, solid data backgrounds
+   Logic and clock tree                                                 50 mW        30 mW at most, data static
+   Total                                                                138 mW       116 mW at most
+   ===================================================================  ===========  ================================
+
+The functional case is the peak, 138 mW. At 1.25 times peak the block draws
+173 mW, 144 mA a rail.
+
+8.2 Limits
+----------
+
+The static drop must stay within 2% of the 1.2 V supply, 24 mV a rail, at
+1.25 times peak power. The sign-off command judges the drop at the power of
+the maximum-texture workload itself. Static drop is proportional to current,
+so its limit there is 1.6% (2% / 1.25), which is the same bar. The IR and
+current-density maps are made at 1.25 times peak for both cases, with the
+five taps of each rail as the only sources.
+
+Every wire and via of the grid must carry under 70% of its DC limit at
+1.25 times peak. Table 14 gives the limits of the grid layers as the kit's
+technology LEF states them (``DCCURRENTDENSITY AVERAGE``). The values of the
+cut layers are a current per via, as the SG13G2 Process Specification gives
+them (section 2.15, Maximum Current Densities, for 11 years at 105 C), and
+not a current per square micron. The sign-off command does not judge current
+density, which is checked on the maps.
+
+.. table:: Table 14. Current limits
+
+   ===========  ==========  ==========  ============
+   Layer        LEF value   Unit        70% bar
+   ===========  ==========  ==========  ============
+   Metal5       2           mA/um       1.4 mA/um
+   TopMetal1    15          mA/um       10.5 mA/um
+   Via4         0.4         mA a via    0.28 mA
+   TopVia1      1.4         mA a via    0.98 mA
+   ===========  ==========  ==========  ============
+
+8.3 Taps and structure
+----------------------
+
+The chip joins the grid from its TopMetal2 core straps at five taps a rail,
+all on the east edge: at the south-east corner, at one quarter, one half and
+three quarters of the height, and at the north-east corner. Each tap is a
+TopMetal1 pin on the trunk of its rail, as wide as the trunk and 20 um long.
+Table 15 lists the parts of the grid.
+
+.. table:: Table 15. Grid
+
+   ==============  ===========  ============  ==============  ==================================================================
+   Part            Layer        Direction     Share a rail    Extent
+   ==============  ===========  ============  ==============  ==================================================================
+   Trunk           TopMetal1    north-south   20 um at least  east edge over the column, full height, carries the taps
+   Macro straps    Metal5       east-west     30%             macro bodies only, across ``VDD!``, ``VDDARRAY!`` and ``VSS!``
+   Column straps   TopMetal1    north-south   10%             over the column, stacked vias to the channel cells
+   Band straps     Metal5       east-west     15%             over the band, continuing the macro straps
+   Band straps     TopMetal1    north-south   10%             over the band, stacked vias to the followpins
+   Followpins      Metal1       east-west     cell rails      every row
+   ==============  ===========  ============  ==============  ==================================================================
+
+Current must cross the die from east to west, and Metal5 (0.103 ohm a
+square) is the only east-west grid layer. The trunks are therefore sized for
+drop rather than for the current of one tap. The macro straps take the kit's
+Metal5 density limit of 60% for both rails. The channels get no grid Metal5
+because a channel can only route on its own tracks (section 7.2), so their
+cells are fed from the column straps through stacked vias. Fill brings
+Metal5 and TopMetal1 up to the kit's minimum densities (35% and 25% in a
+200 um window).
+
+8.4 Drop estimate
+-----------------
+
+The drop is estimated with a resistor model of one rail. The core is divided
+into 5 um squares, joined east-west through the Metal5 share and north-south
+through the TopMetal1 share (0.021 ohm a square), with the trunk along the
+east edge and the five taps held at the supply. Vias are taken as ideal. The
+macro current is spread over the macro bodies, 10% of the logic current over
+the channels and the rest evenly over the band. Table 16 gives the results
+at 1.25 times each load, with the worst point on the west edge of the band.
+
+.. table:: Table 16. Drop model at 1.25 times load (estimate)
+
+   ================================================  ==========  ===========  ===========
+   Case                                              Current     Worst drop   Trunk drop
+   ================================================  ==========  ===========  ===========
+   Functional peak                                   144.1 mA    21.1 mV      2.3 mV
+   Functional, logic twice as dense in the west      144.1 mA    22.1 mV      2.3 mV
+   Functional, 60 mW of logic                        154.5 mA    23.9 mV      2.5 mV
+   Functional, band Metal5 at 12% a rail             144.1 mA    22.6 mV      2.3 mV
+   Functional, trunks of 3 um                        144.1 mA    24.6 mV      7.3 mV
+   MBIST, every register clocked                     120.4 mA    15.4 mV      1.9 mV
+   ================================================  ==========  ===========  ===========
+
+The vias and Metal1 followpins that the model leaves out add about 0.5 mV,
+with band straps every 100 um a rail, four cuts a level in each stack and the
+LEF's via resistances (20 ohm a cut up to Via4, 4 ohm a TopVia1 cut). The
+functional estimate is then about 21.6 mV, or 1.8% at 1.25 times peak and
+1.44% at peak, against 2% and 1.6%. The band's Metal5 also carries the
+divider's long wires, so its share is set from the first IR and congestion
+maps together, and it must not fall below 12% a rail.
+
+Current density stays well inside the bars. The largest densities of the
+model are about 0.7 mA/um in Metal5 and 0.9 mA/um in the trunk. The inner
+taps carry 33 to 37 mA and the corner taps 19 mA. The largest via load is
+where a trunk feeds the Metal5 over one macro body, about 20 mA, which needs
+at least 21 TopVia1 cuts a rail. A macro draws 9.2 mA a rail, which needs at
+least 33 Via4 cuts between its pins and the straps.
+
+9 Risks
+=======
+
+Table 17 lists the main risks of the implementation and their mitigations.
+
+.. table:: Table 17. Risks
+
+   ===========================================================  ====================================================================
+   Risk                                                         Mitigation
+   ===========================================================  ====================================================================
+   The read path leaves about 1.2 ns for the wire after the     ``A_DOUT`` is captured at the pins, and the macro clocks are fed
+   macro's clock-to-output                                      about 0.5 ns ahead of the register tree
+   All buffer data converges on the window registers through    80 um channel floor, no grid Metal5 in the channels, and only the
+   five channels                                                newest line travels from the logic
+   A cell area under 0.532 mm2 leaves channels under 80 um      the floorplan script stops, and the outline is fixed only after
+                                                                the trial synthesis figure has been checked
+   The divider is the deepest logic and shares the band's       the divider lies opposite the white channel, and the band's Metal5
+   Metal5 with the grid                                         share is set from the first IR and congestion maps
+   The west band is farthest from the taps, with about 2.4 mV   the first IR map is compared with the model, and the band's Metal5
+   of margin in the estimate                                    share is raised toward 20% a rail if the logic exceeds 50 mW
+   ===========================================================  ====================================================================

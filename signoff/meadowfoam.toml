@@ -1,0 +1,53 @@
+# ==============================================================================
+# meadowfoam.toml
+# Sign-off configuration of the demosaic block
+# ==============================================================================
+
+include = "signoff/meadowfoam.limits.toml"
+design  = "design.json"
+patience = 4
+
+# axil_aclk is clk divided by two outside the block, with rising edges aligned
+related_clocks = [["clk", "axil_aclk"]]
+
+# ------------------------------------------------------------------------------
+# Implementation results
+# ------------------------------------------------------------------------------
+
+[files]
+synth = "build/synth/meadowfoam.synth.v"
+odb   = "build/final/meadowfoam.odb"
+gds   = "build/final/meadowfoam.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/bist.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_enable = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after global placement"
