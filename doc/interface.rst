@@ -14,40 +14,154 @@ Table 1 lists every port of ``meadowfoam``. Inputs are sampled and outputs
 launched on the rising edge of the clock given, except ``tap_tdo``, which
 changes on the falling edge of ``tck``.
 
-.. table:: Table 1. Ports
+.. list-table:: Table 1. Ports
+      :header-rows: 1
 
-   ======================  ===  =====  =============  =================================================
-   Port                    Dir  Width  Clock          Function
-   ======================  ===  =====  =============  =================================================
-   ``clk``                 in   1                     core clock, 115 MHz
-   ``axil_aclk``           in   1                     register clock, ``clk`` divided by two
-   ``tck``                 in   1                     test clock, 20 MHz
-   ``rst_n``               in   1      async          core reset, active low
-   ``axil_aresetn``        in   1      async          register reset, active low
-   ``trst_n``              in   1      async          TAP reset, active low
-   ``s_axis_tdata``        in   48     ``clk``        two input pixels
-   ``s_axis_tuser``        in   1      ``clk``        start of frame, on the first beat of row 0
-   ``s_axis_tlast``        in   1      ``clk``        end of line, on the last beat of a line
-   ``s_axis_tvalid``       in   1      ``clk``        input beat valid
-   ``s_axis_tready``       out  1      ``clk``        input beat accepted
-   ``m_axis_tdata``        out  96     ``clk``        two output RGB pixels
-   ``m_axis_tuser``        out  1      ``clk``        start of frame
-   ``m_axis_tlast``        out  1      ``clk``        end of line
-   ``m_axis_tvalid``       out  1      ``clk``        output beat valid
-   ``m_axis_tready``       in   1      ``clk``        output beat accepted
-   ``s_axil_aw*``          in   8+1    ``axil_aclk``  write address: ``awaddr[7:0]``, ``awvalid``; ``awready`` out
-   ``s_axil_w*``           in   32+4+1 ``axil_aclk``  write data: ``wdata``, ``wstrb``, ``wvalid``; ``wready`` out
-   ``s_axil_b*``           out  2+1    ``axil_aclk``  write response: ``bresp``, ``bvalid``; ``bready`` in
-   ``s_axil_ar*``          in   8+1    ``axil_aclk``  read address: ``araddr[7:0]``, ``arvalid``; ``arready`` out
-   ``s_axil_r*``           out  32+2+1 ``axil_aclk``  read data: ``rdata``, ``rresp``, ``rvalid``; ``rready`` in
-   ``tap_tms``             in   1      ``tck``        test mode select
-   ``tap_tdi``             in   1      ``tck``        test data in
-   ``tap_tdo``             out  1      ``tck``        test data out, falling edge
-   ``scan_enable``         in   1                     scan shift enable
-   ``scan_mode``           in   1                     scan mode, bypasses reset synchronizers
-   ``scan_in``             in   8                     scan chain inputs
-   ``scan_out``            out  8                     scan chain outputs
-   ======================  ===  =====  =============  =================================================
+      * - Port
+        - Dir
+        - Width
+        - Clock
+        - Function
+      * - ``clk``
+        - in
+        - 1
+        - 
+        - core clock, 115 MHz
+      * - ``axil_aclk``
+        - in
+        - 1
+        - 
+        - register clock, ``clk`` divided by two
+      * - ``tck``
+        - in
+        - 1
+        - 
+        - test clock, 20 MHz
+      * - ``rst_n``
+        - in
+        - 1
+        - async
+        - core reset, active low
+      * - ``axil_aresetn``
+        - in
+        - 1
+        - async
+        - register reset, active low
+      * - ``trst_n``
+        - in
+        - 1
+        - async
+        - TAP reset, active low
+      * - ``s_axis_tdata``
+        - in
+        - 48
+        - ``clk``
+        - two input pixels
+      * - ``s_axis_tuser``
+        - in
+        - 1
+        - ``clk``
+        - start of frame, on the first beat of row 0
+      * - ``s_axis_tlast``
+        - in
+        - 1
+        - ``clk``
+        - end of line, on the last beat of a line
+      * - ``s_axis_tvalid``
+        - in
+        - 1
+        - ``clk``
+        - input beat valid
+      * - ``s_axis_tready``
+        - out
+        - 1
+        - ``clk``
+        - input beat accepted
+      * - ``m_axis_tdata``
+        - out
+        - 96
+        - ``clk``
+        - two output RGB pixels
+      * - ``m_axis_tuser``
+        - out
+        - 1
+        - ``clk``
+        - start of frame
+      * - ``m_axis_tlast``
+        - out
+        - 1
+        - ``clk``
+        - end of line
+      * - ``m_axis_tvalid``
+        - out
+        - 1
+        - ``clk``
+        - output beat valid
+      * - ``m_axis_tready``
+        - in
+        - 1
+        - ``clk``
+        - output beat accepted
+      * - ``s_axil_aw*``
+        - in
+        - 8+1
+        - ``axil_aclk``
+        - write address: ``awaddr[7:0]``, ``awvalid``; ``awready`` out
+      * - ``s_axil_w*``
+        - in
+        - 32+4+1
+        - ``axil_aclk``
+        - write data: ``wdata``, ``wstrb``, ``wvalid``; ``wready`` out
+      * - ``s_axil_b*``
+        - out
+        - 2+1
+        - ``axil_aclk``
+        - write response: ``bresp``, ``bvalid``; ``bready`` in
+      * - ``s_axil_ar*``
+        - in
+        - 8+1
+        - ``axil_aclk``
+        - read address: ``araddr[7:0]``, ``arvalid``; ``arready`` out
+      * - ``s_axil_r*``
+        - out
+        - 32+2+1
+        - ``axil_aclk``
+        - read data: ``rdata``, ``rresp``, ``rvalid``; ``rready`` in
+      * - ``tap_tms``
+        - in
+        - 1
+        - ``tck``
+        - test mode select
+      * - ``tap_tdi``
+        - in
+        - 1
+        - ``tck``
+        - test data in
+      * - ``tap_tdo``
+        - out
+        - 1
+        - ``tck``
+        - test data out, falling edge
+      * - ``scan_enable``
+        - in
+        - 1
+        - 
+        - scan shift enable
+      * - ``scan_mode``
+        - in
+        - 1
+        - 
+        - scan mode, bypasses reset synchronizers
+      * - ``scan_in``
+        - in
+        - 8
+        - 
+        - scan chain inputs
+      * - ``scan_out``
+        - out
+        - 8
+        - 
+        - scan chain outputs
 
 In functional use ``scan_enable`` and ``scan_mode`` are held at 0.
 
@@ -71,16 +185,24 @@ programmed line length and frames by the programmed frame height, and only
 checks ``s_axis_tlast`` and ``s_axis_tuser`` against them. Table 2 gives the
 outcome of each malformed case. The flags are the error bits of ``STATUS``.
 
-.. table:: Table 2. Malformed input
+.. list-table:: Table 2. Malformed input
+      :header-rows: 1
 
-   ===============================================  ===============================================  =================
-   Case                                             Outcome                                          Flag
-   ===============================================  ===============================================  =================
-   ``tlast`` on a beat before the line's last       beat taken as an ordinary beat                   ``EOL_EARLY``
-   no ``tlast`` on the line's last beat             line ends there, next beat starts a new line     ``EOL_LATE``
-   ``tuser`` on a beat that does not start a frame  ``tuser`` ignored, beat taken at its position    ``SOF_EARLY``
-   no ``tuser`` where a frame must start            beat accepted and dropped                        ``SOF_MISSING``
-   ===============================================  ===============================================  =================
+      * - Case
+        - Outcome
+        - Flag
+      * - ``tlast`` on a beat before the line's last
+        - beat taken as an ordinary beat
+        - ``EOL_EARLY``
+      * - no ``tlast`` on the line's last beat
+        - line ends there, next beat starts a new line
+        - ``EOL_LATE``
+      * - ``tuser`` on a beat that does not start a frame
+        - ``tuser`` ignored, beat taken at its position
+        - ``SOF_EARLY``
+      * - no ``tuser`` where a frame must start
+        - beat accepted and dropped
+        - ``SOF_MISSING``
 
 A frame must start after reset, after MBIST, and after the last line of a
 frame. The stream therefore falls back into step at the next ``tuser`` that
@@ -113,40 +235,102 @@ The register file is an AXI4-Lite slave on ``axil_aclk`` with an 8-bit byte
 address and 32-bit data. Address bits [1:0] are ignored. Table 3 gives the
 map. Bits not listed read 0 and ignore writes.
 
-.. table:: Table 3. Register map
+.. list-table:: Table 3. Register map
+      :header-rows: 1
 
-   =======  ================  ======  ===========  ======================================================
-   Address  Name              Access  Reset        Fields
-   =======  ================  ======  ===========  ======================================================
-   0x00     ``ID``            RO      0x4D460100   identification
-   0x04     ``LINE_LENGTH``   RW      0x00000780   [10:1] pixels / 2; bit 0 reads 0; 16 to 1,920 pixels
-   0x08     ``FRAME_HEIGHT``  RW      0x00000500   [10:0] lines, 4 to 1,280
-   0x0C     ``BLACK_LEVEL``   RW      0x00400040   [11:0] ``BLACK_HG``, [27:16] ``BLACK_LG``
-   0x10     ``GAIN_RATIO``    RW      0x00000800   [12:0] low-to-high gain ratio, 5.8 fixed point
-   0x14     ``NOISE_MODEL``   RW      0x00100BB8   [11:0] ``BLEND_START``, [23:16] ``BLEND_SLOPE``
-   0x18     ``SAT_LEVEL``     RW      0x0F800F80   [11:0] ``SAT_HG``, [27:16] ``SAT_LG``
-   0x1C     ``KNEE``          RW      0x00000F80   [15:0] knee code ``KNEE``
-   0x20     ``STATUS``        W1C     0x00000000   [0] ``EOL_EARLY``, [1] ``EOL_LATE``, [2] ``SOF_EARLY``, [3] ``SOF_MISSING``
-   0x24     ``MBIST_CONTROL`` WO      0x00000000   [0] ``START``, reads 0
-   0x28     ``MBIST_STATUS``  RO      0x00000000   [0] ``BUSY``, [1] ``DONE``, [2] ``PASS``, [25:16] ``FAIL``
-   =======  ================  ======  ===========  ======================================================
+      * - Address
+        - Name
+        - Access
+        - Reset
+        - Fields
+      * - 0x00
+        - ``ID``
+        - RO
+        - 0x4D460100
+        - identification
+      * - 0x04
+        - ``LINE_LENGTH``
+        - RW
+        - 0x00000780
+        - [10:1] pixels / 2; bit 0 reads 0; 16 to 1,920 pixels
+      * - 0x08
+        - ``FRAME_HEIGHT``
+        - RW
+        - 0x00000500
+        - [10:0] lines, 4 to 1,280
+      * - 0x0C
+        - ``BLACK_LEVEL``
+        - RW
+        - 0x00400040
+        - [11:0] ``BLACK_HG``, [27:16] ``BLACK_LG``
+      * - 0x10
+        - ``GAIN_RATIO``
+        - RW
+        - 0x00000800
+        - [12:0] low-to-high gain ratio, 5.8 fixed point
+      * - 0x14
+        - ``NOISE_MODEL``
+        - RW
+        - 0x00100BB8
+        - [11:0] ``BLEND_START``, [23:16] ``BLEND_SLOPE``
+      * - 0x18
+        - ``SAT_LEVEL``
+        - RW
+        - 0x0F800F80
+        - [11:0] ``SAT_HG``, [27:16] ``SAT_LG``
+      * - 0x1C
+        - ``KNEE``
+        - RW
+        - 0x00000F80
+        - [15:0] knee code ``KNEE``
+      * - 0x20
+        - ``STATUS``
+        - W1C
+        - 0x00000000
+        - [0] ``EOL_EARLY``, [1] ``EOL_LATE``, [2] ``SOF_EARLY``, [3] ``SOF_MISSING``
+      * - 0x24
+        - ``MBIST_CONTROL``
+        - WO
+        - 0x00000000
+        - [0] ``START``, reads 0
+      * - 0x28
+        - ``MBIST_STATUS``
+        - RO
+        - 0x00000000
+        - [0] ``BUSY``, [1] ``DONE``, [2] ``PASS``, [25:16] ``FAIL``
 
 ``LINE_LENGTH`` and ``FRAME_HEIGHT`` outside their ranges give no specified
 output. ``FAIL`` bit ``i`` belongs to macro ``i`` of Table 4. The ``STATUS``
 flags are set by the input stage on ``clk`` and cleared by writing 1; a flag
 set on the clock on which it is cleared stays set.
 
-.. table:: Table 4. Macro index
+.. list-table:: Table 4. Macro index
+      :header-rows: 1
 
-   =====  =======================  =====  =======================
-   Index  Macro                    Index  Macro
-   =====  =======================  =====  =======================
-   0      raw, high gain, even     5      merged, lines 3-4, even
-   1      raw, low gain, even      6      merged, lines 1-2, odd
-   2      raw, high gain, odd      7      merged, lines 3-4, odd
-   3      raw, low gain, odd       8      white, even
-   4      merged, lines 1-2, even  9      white, odd
-   =====  =======================  =====  =======================
+      * - Index
+        - Macro
+        - Index
+        - Macro
+      * - 0
+        - raw, high gain, even
+        - 5
+        - merged, lines 3-4, even
+      * - 1
+        - raw, low gain, even
+        - 6
+        - merged, lines 1-2, odd
+      * - 2
+        - raw, high gain, odd
+        - 7
+        - merged, lines 3-4, odd
+      * - 3
+        - raw, low gain, odd
+        - 8
+        - white, even
+      * - 4
+        - merged, lines 1-2, even
+        - 9
+        - white, odd
 
 2.1 Transactions
 ----------------
@@ -186,28 +370,46 @@ The TAP controller follows IEEE 1149.1. Its instruction register is 4 bits
 long and captures 4'b0101. Table 5 lists the instructions; every other code
 selects BYPASS.
 
-.. table:: Table 5. Instructions
+.. list-table:: Table 5. Instructions
+      :header-rows: 1
 
-   ========  =========  ===============================================================
-   Code      Name       Data register
-   ========  =========  ===============================================================
-   4'b0001   IDCODE     32 bits, 0x1D35A001, selected in Test-Logic-Reset
-   4'b1000   MBIST      16 bits, Table 6
-   4'b1111   BYPASS     1 bit, captures 0
-   ========  =========  ===============================================================
+      * - Code
+        - Name
+        - Data register
+      * - 4'b0001
+        - IDCODE
+        - 32 bits, 0x1D35A001, selected in Test-Logic-Reset
+      * - 4'b1000
+        - MBIST
+        - 16 bits, Table 6
+      * - 4'b1111
+        - BYPASS
+        - 1 bit, captures 0
 
-.. table:: Table 6. MBIST data register
+.. list-table:: Table 6. MBIST data register
+      :header-rows: 1
 
-   ========  ===========  ======================================================
-   Bits      Name         Function
-   ========  ===========  ======================================================
-   [0]       ``START``    1 shifted in requests a run at Update-DR; captures 0
-   [1]       ``BUSY``     captured from ``MBIST_STATUS``
-   [2]       ``DONE``     captured from ``MBIST_STATUS``
-   [3]       ``PASS``     captured from ``MBIST_STATUS``
-   [5:4]                  capture 0
-   [15:6]    ``FAIL``     captured from ``MBIST_STATUS``
-   ========  ===========  ======================================================
+      * - Bits
+        - Name
+        - Function
+      * - [0]
+        - ``START``
+        - 1 shifted in requests a run at Update-DR; captures 0
+      * - [1]
+        - ``BUSY``
+        - captured from ``MBIST_STATUS``
+      * - [2]
+        - ``DONE``
+        - captured from ``MBIST_STATUS``
+      * - [3]
+        - ``PASS``
+        - captured from ``MBIST_STATUS``
+      * - [5:4]
+        - 
+        - capture 0
+      * - [15:6]
+        - ``FAIL``
+        - captured from ``MBIST_STATUS``
 
 Data registers shift from ``tap_tdi`` towards bit 0, and bit 0 goes out on
 ``tap_tdo``. On each falling edge of ``tck``, ``tap_tdo`` takes bit 0 of the
@@ -223,19 +425,21 @@ ignored.
 Table 7 gives what each reset does alone. While a reset is asserted, no port
 behind it accepts a transfer.
 
-.. table:: Table 7. Resets alone
+.. list-table:: Table 7. Resets alone
+      :header-rows: 1
 
-   =================  ====================================================================  ===================================================================
-   Reset              Cleared                                                               Unchanged
-   =================  ====================================================================  ===================================================================
-   ``rst_n``          pipeline and pixels in it, framing, flush state, ``STATUS`` flags,    registers, TAP; a TAP request still pending is served after release
-                      MBIST sequencer with ``BUSY``, ``DONE``, ``PASS``, ``FAIL``;
-                      ``s_axis_tready`` and ``m_axis_tvalid`` fall at once
-   ``axil_aresetn``   every register of Table 3 to its reset value; a transaction in        pipeline and frames already started (they keep their copied
-                      progress is dropped without response; ready and valid fall at once    settings), ``STATUS`` flags, MBIST run
-   ``trst_n``         TAP controller to Test-Logic-Reset, instruction IDCODE, MBIST        pipeline, registers, an MBIST run in progress
-                      request, all without a ``tck`` edge
-   =================  ====================================================================  ===================================================================
+      * - Reset
+        - Cleared
+        - Unchanged
+      * - ``rst_n``
+        - pipeline and pixels in it, framing, flush state, ``STATUS`` flags, MBIST sequencer with ``BUSY``, ``DONE``, ``PASS``, ``FAIL``; ``s_axis_tready`` and ``m_axis_tvalid`` fall at once
+        - registers, TAP; a TAP request still pending is served after release
+      * - ``axil_aresetn``
+        - every register of Table 3 to its reset value; a transaction in progress is dropped without response; ready and valid fall at once
+        - pipeline and frames already started (they keep their copied settings), ``STATUS`` flags, MBIST run
+      * - ``trst_n``
+        - TAP controller to Test-Logic-Reset, instruction IDCODE, MBIST request, all without a ``tck`` edge
+        - pipeline, registers, an MBIST run in progress
 
 After ``rst_n`` is released, ``s_axis_tready`` rises within four ``clk``
 edges and the input stage waits for a start of frame. After
@@ -249,22 +453,28 @@ already counts, so TMS 0,1,1,0,0 reaches Shift-IR.
 Table 8 gives the outcome wherever two requests can meet on one address or
 resource.
 
-.. table:: Table 8. Concurrent requests
+.. list-table:: Table 8. Concurrent requests
+      :header-rows: 1
 
-   ============================================================  ===========================================================================
-   Case                                                          Outcome
-   ============================================================  ===========================================================================
-   write and read of one register, the write performed on the    the read returns the old value; a read transferred on a later edge
-   edge that transfers the read address                          returns the new one
-   register written on the edge on which a start of frame is     that frame uses the old value; a start of frame accepted on a later
-   accepted (the write's ``s_axil_bvalid`` edge)                  ``clk`` edge uses the new one
-   register written while a stage loads its working copy         no effect on that frame: stages load from the snapshot of section 5.3 of
-                                                                 the specification, never from the registers
-   ``STATUS`` flag cleared on the clock it is set                flag stays set
-   MBIST started from the TAP and the register file at once      one run
-   MBIST started while a run is in progress                      ignored; the run goes on
-   MBIST started while a frame streams                           frame dropped, as in section 3; the next frame after the run is whole
-   MBIST started while ``m_axis_tready`` is held low             run completes; beats in the output buffer wait for ``m_axis_tready``
-   start of frame while a flush line issues its beats            waits for the flush line's last beat
-   new line length or frame height at a start of frame           waits for four flush lines of the old geometry
-   ============================================================  ===========================================================================
+      * - Case
+        - Outcome
+      * - write and read of one register, the write performed on the edge that transfers the read address
+        - the read returns the old value; a read transferred on a later edge returns the new one
+      * - register written on the edge on which a start of frame is accepted (the write's ``s_axil_bvalid`` edge)
+        - that frame uses the old value; a start of frame accepted on a later ``clk`` edge uses the new one
+      * - register written while a stage loads its working copy
+        - no effect on that frame: stages load from the snapshot of section 5.3 of the specification, never from the registers
+      * - ``STATUS`` flag cleared on the clock it is set
+        - flag stays set
+      * - MBIST started from the TAP and the register file at once
+        - one run
+      * - MBIST started while a run is in progress
+        - ignored; the run goes on
+      * - MBIST started while a frame streams
+        - frame dropped, as in section 3; the next frame after the run is whole
+      * - MBIST started while ``m_axis_tready`` is held low
+        - run completes; beats in the output buffer wait for ``m_axis_tready``
+      * - start of frame while a flush line issues its beats
+        - waits for the flush line's last beat
+      * - new line length or frame height at a start of frame
+        - waits for four flush lines of the old geometry

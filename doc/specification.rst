@@ -473,8 +473,8 @@ its cells. At the planned cell area the channels are 85.4 um high. With
 margin of 27.2 um, and the margin is gone below a cell area of 0.532 mm2.
 
 Table 10 lists the column from north to south, with the macro indices of the
-interface document and the channel heights above the south core edge at the
-planned cell area.
+interface document. The channels are given as heights above the south core
+edge at the planned cell area.
 
 .. table:: Table 10. Macro column (estimate)
 
@@ -510,7 +510,7 @@ supply pins are the taps of section 8.3. Table 11 gives the order.
    ======  ================  =====  ==========================================================================
    Edge    Group             Pins   Order
    ======  ================  =====  ==========================================================================
-   West    Input bits        48     ``s_axis_tdata[0]`` to ``s_axis_tdata[47]``, from the north corner south
+   West    Input bits        48     ``s_axis_tdata[0]`` to ``s_axis_tdata[47]``, north to south
    West    Input controls    4      ``s_axis_tuser``, ``s_axis_tlast``, ``s_axis_tvalid``, ``s_axis_tready``
    West    Output bits       96     ``m_axis_tdata[0]`` to ``m_axis_tdata[95]``
    West    Output controls   4      ``m_axis_tuser``, ``m_axis_tlast``, ``m_axis_tvalid``, ``m_axis_tready``
@@ -580,7 +580,7 @@ the power check on the final netlist.
    Load                                                                 Functional   MBIST
    ===================================================================  ===========  ================================
    Macro accesses, ten macros at 74.46 pJ on average and 115 MHz        85.6 mW      85.6 mW
-   Macro data inputs, 576 bits in use, a quarter of them toggling        2.7 mW       0, solid data backgrounds
+   Macro data inputs, 576 bits at 0.25 toggles a clock                  2.7 mW       0, solid data backgrounds
    Logic and clock tree                                                 50 mW        30 mW at most, data static
    Total                                                                138 mW       116 mW at most
    ===================================================================  ===========  ================================
@@ -639,9 +639,9 @@ Table 15 lists the parts of the grid.
    Followpins      Metal1       east-west     cell rails      every row
    ==============  ===========  ============  ==============  ==================================================================
 
-Current must cross the die from east to west, and Metal5 (0.103 ohm a
-square) is the only east-west grid layer. The trunks are therefore sized for
-drop rather than for the current of one tap. The macro straps take the kit's
+The trunks are sized for drop rather than for the current of one tap.
+Current must then cross the die from east to west, and Metal5 (0.103 ohm a
+square) is the only east-west grid layer. The macro straps take the kit's
 Metal5 density limit of 60% for both rails. The channels get no grid Metal5
 because a channel can only route on its own tracks (section 7.2), so their
 cells are fed from the column straps through stacked vias. Fill brings
@@ -668,7 +668,8 @@ at 1.25 times each load, with the worst point on the west edge of the band.
    Functional, logic twice as dense in the west      144.1 mA    22.1 mV      2.3 mV
    Functional, 60 mW of logic                        154.5 mA    23.9 mV      2.5 mV
    Functional, band Metal5 at 12% a rail             144.1 mA    22.6 mV      2.3 mV
-   Functional, trunks of 3 um                        144.1 mA    24.6 mV      7.3 mV
+   Functional, band Metal5 at 20% a rail             144.1 mA    19.6 mV      2.3 mV
+   Functional, trunks of 3 um                        144.1 mA    25.0 mV      7.7 mV
    MBIST, every register clocked                     120.4 mA    15.4 mV      1.9 mV
    ================================================  ==========  ===========  ===========
 
@@ -680,12 +681,13 @@ functional estimate is then about 21.6 mV, or 1.8% at 1.25 times peak and
 divider's long wires, so its share is set from the first IR and congestion
 maps together, and it must not fall below 12% a rail.
 
-Current density stays well inside the bars. The largest densities of the
-model are about 0.7 mA/um in Metal5 and 0.9 mA/um in the trunk. The inner
-taps carry 33 to 37 mA and the corner taps 19 mA. The largest via load is
-where a trunk feeds the Metal5 over one macro body, about 20 mA, which needs
-at least 21 TopVia1 cuts a rail. A macro draws 9.2 mA a rail, which needs at
-least 33 Via4 cuts between its pins and the straps.
+Current density stays well inside the bars. The largest densities of the model
+are about 0.7 mA/um in Metal5 and 0.9 mA/um in the trunk. A 3 um trunk would
+crowd 2.4 mA/um into the Metal5 next to the taps, above the LEF limit. The
+inner taps carry 33 to 37 mA and the corner taps 19 mA. The largest via load
+is where a trunk feeds the Metal5 over one macro body, about 20 mA, which
+needs at least 21 TopVia1 cuts a rail. A macro draws 9.2 mA a rail, which
+needs at least 33 Via4 cuts between its pins and the straps.
 
 9 Risks
 =======
@@ -694,17 +696,18 @@ Table 17 lists the main risks of the implementation and their mitigations.
 
 .. table:: Table 17. Risks
 
-   ===========================================================  ====================================================================
-   Risk                                                         Mitigation
-   ===========================================================  ====================================================================
-   The read path leaves about 1.2 ns for the wire after the     ``A_DOUT`` is captured at the pins, and the macro clocks are fed
-   macro's clock-to-output                                      about 0.5 ns ahead of the register tree
-   All buffer data converges on the window registers through    80 um channel floor, no grid Metal5 in the channels, and only the
-   five channels                                                newest line travels from the logic
-   A cell area under 0.532 mm2 leaves channels under 80 um      the floorplan script stops, and the outline is fixed only after
-                                                                the trial synthesis figure has been checked
-   The divider is the deepest logic and shares the band's       the divider lies opposite the white channel, and the band's Metal5
-   Metal5 with the grid                                         share is set from the first IR and congestion maps
-   The west band is farthest from the taps, with about 2.4 mV   the first IR map is compared with the model, and the band's Metal5
-   of margin in the estimate                                    share is raised toward 20% a rail if the logic exceeds 50 mW
-   ===========================================================  ====================================================================
+   ======================================  ===========================================================================
+   Risk                                    Mitigation
+   ======================================  ===========================================================================
+   SRAM read path, 1.2 ns for the wire     ``A_DOUT`` is captured at the pins, and the macro clocks are fed about
+                                           0.5 ns ahead of the register tree.
+   Buffer data through five channels       The channels are at least 80 um high and carry no grid Metal5, and only
+                                           the newest line travels from the logic.
+   Cell area under 0.532 mm2               The floorplan script stops when a channel falls under 80 um, and the
+                                           outline is fixed only after the trial synthesis figure is checked.
+   Divider depth and band Metal5           The divider lies opposite the white channel, and the band's Metal5 share
+                                           is set from the first IR and congestion maps, at 12% a rail or more.
+   West band far from the taps             The estimate leaves 2.4 mV of margin. The first IR map is compared with
+                                           the model, and the band's Metal5 share is raised toward 20% a rail if the
+                                           logic exceeds 50 mW.
+   ======================================  ===========================================================================
