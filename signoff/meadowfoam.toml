@@ -25,15 +25,15 @@ gds   = "build/final/meadowfoam.gds"
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/func.sdc"]
+sdc  = ["constraints/clocks_func.sdc", "constraints/ports_func.sdc", "constraints/crossings.sdc", "constraints/mode_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/shift.sdc"]
+sdc  = ["constraints/clocks_shift.sdc", "constraints/ports_shift.sdc", "constraints/mode_shift.sdc"]
 
 [[mode]]
 name = "bist"
-sdc  = ["constraints/bist.sdc"]
+sdc  = ["constraints/clocks_func.sdc", "constraints/ports_func.sdc", "constraints/crossings.sdc", "constraints/mode_bist.sdc"]
 
 # ------------------------------------------------------------------------------
 # Macros
