@@ -12,6 +12,7 @@ module beat_window
   input  logic                            gclk,
   input  logic                            rst_n,
   input  logic                            clear,
+  input  logic                            scan_enable,
 
   // Beat in, row 0 the newest
   input  logic                            in_valid,
@@ -44,6 +45,7 @@ module beat_window
   line_t                           in_centre;
   logic [ROWS-1:0][1:0][PIX_W-1:0] in_column;
   logic                            shift;
+  logic                            shift_clk;
   logic                            newest_valid;
   beat_pos_t                       newest_pos;
   line_t                           newest_centre;
@@ -104,6 +106,14 @@ module beat_window
   // clock, so the line end is centred without waiting for the next line.
   assign shift = ~clear & (in_valid | (newest_valid & newest_pos.last));
 
+  // The beat registers load only on a shift, so they sit behind their own gate
+  clock_gate u_shift_gate (
+    .clk         (gclk),
+    .enable      (shift),
+    .test_enable (scan_enable),
+    .gated_clk   (shift_clk)
+  );
+
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       newest_valid <= 1'b0;
@@ -119,12 +129,12 @@ module beat_window
     end
   end
 
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge shift_clk or negedge rst_n) begin
     if (!rst_n) begin
       newest_pos    <= '0;
       newest_centre <= NO_LINE;
       newest_column <= '0;
-    end else if (shift) begin
+    end else begin
       newest_pos    <= in_pos;
       newest_centre <= in_centre;
       newest_column <= in_column;
@@ -135,10 +145,10 @@ module beat_window
   // Window register
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge shift_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_pos <= '0;
-    end else if (shift) begin
+    end else begin
       out_pos.sof   <= newest_centre.sof & newest_pos.first;
       out_pos.first <= newest_pos.first;
       out_pos.last  <= newest_pos.last;
@@ -151,10 +161,10 @@ module beat_window
   // At a line start the left beat repeats the centre and at a line end the
   // right beat does.
   for (genvar r = 0; r < ROWS; r++) begin : g_window
-    always_ff @(posedge gclk or negedge rst_n) begin
+    always_ff @(posedge shift_clk or negedge rst_n) begin
       if (!rst_n) begin
         out_win[r] <= '0;
-      end else if (shift) begin
+      end else begin
         out_win[r][1:0] <= newest_pos.first ? newest_column[r] : out_win[r][3:2];
         out_win[r][3:2] <= newest_column[r];
         out_win[r][5:4] <= newest_pos.last ? newest_column[r] : in_column[r];

@@ -58,16 +58,17 @@ module color_recon
     .ROWS  (3),
     .PIX_W (32)
   ) u_window (
-    .gclk      (gated_clk),
-    .rst_n     (rst_n),
-    .clear     (clear),
-    .in_valid  (in_valid),
-    .in_pos    (in_pos),
-    .in_rows   (window_rows),
-    .height    (cfg.height),
-    .out_valid (window_valid),
-    .out_pos   (window_pos),
-    .out_win   (window)
+    .gclk        (gated_clk),
+    .scan_enable (scan_enable),
+    .rst_n       (rst_n),
+    .clear       (clear),
+    .in_valid    (in_valid),
+    .in_pos      (in_pos),
+    .in_rows     (window_rows),
+    .height      (cfg.height),
+    .out_valid   (window_valid),
+    .out_pos     (window_pos),
+    .out_win     (window)
   );
 
   // ===========================================================================

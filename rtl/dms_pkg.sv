@@ -16,7 +16,7 @@ package dms_pkg;
   localparam int MACROS       = 10;
 
   // Edge directions tested by white reconstruction, set at trial synthesis
-  localparam int WHITE_DIRECTIONS = 4;
+  localparam int WHITE_DIRECTIONS = 2;
 
   // Position of a beat in its frame
   // Rows past the frame height belong to flush lines and are never output.

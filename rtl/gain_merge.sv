@@ -65,16 +65,17 @@ module gain_merge
     .ROWS  (3),
     .PIX_W (12)
   ) u_window (
-    .gclk      (gated_clk),
-    .rst_n     (rst_n),
-    .clear     (clear),
-    .in_valid  (in_valid),
-    .in_pos    (in_pos),
-    .in_rows   (high_rows),
-    .height    (cfg.height),
-    .out_valid (window_valid),
-    .out_pos   (window_pos),
-    .out_win   (window)
+    .gclk        (gated_clk),
+    .scan_enable (scan_enable),
+    .rst_n       (rst_n),
+    .clear       (clear),
+    .in_valid    (in_valid),
+    .in_pos      (in_pos),
+    .in_rows     (high_rows),
+    .height      (cfg.height),
+    .out_valid   (window_valid),
+    .out_pos     (window_pos),
+    .out_win     (window)
   );
 
   // ===========================================================================

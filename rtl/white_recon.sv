@@ -112,16 +112,17 @@ module white_recon
     .ROWS  (5),
     .PIX_W (16)
   ) u_window (
-    .gclk      (gated_clk),
-    .rst_n     (rst_n),
-    .clear     (clear),
-    .in_valid  (in_valid),
-    .in_pos    (in_pos),
-    .in_rows   (in_rows),
-    .height    (cfg.height),
-    .out_valid (window_valid),
-    .out_pos   (window_pos),
-    .out_win   (window)
+    .gclk        (gated_clk),
+    .scan_enable (scan_enable),
+    .rst_n       (rst_n),
+    .clear       (clear),
+    .in_valid    (in_valid),
+    .in_pos      (in_pos),
+    .in_rows     (in_rows),
+    .height      (cfg.height),
+    .out_valid   (window_valid),
+    .out_pos     (window_pos),
+    .out_win     (window)
   );
 
   // ===========================================================================
