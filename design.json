@@ -78,7 +78,9 @@
       "+test=registers",
       "+test=mbist",
       "+test=framing",
-      "+test=content"
+      "+test=content",
+      "+test=mbist_fault +sram_fault_mask=2A5",
+      "+test=mbist_fault +sram_fault_mask=15A"
     ],
     "timescale": "1ns/1ps"
   },
@@ -93,8 +95,7 @@
     "sdc": [
       "constraints/clocks_func.sdc",
       "constraints/ports_func.sdc",
-      "constraints/crossings.sdc",
-      "constraints/mode_func.sdc"
+      "constraints/crossings.sdc"
     ]
   },
   "goal": {
