@@ -379,6 +379,15 @@ flip-flop and stitched by location, with ``scan_in[7:0]`` and
 ``scan_enable`` on their test input. In scan mode both memory enables of every
 macro are held low, and the reset synchronizers are bypassed.
 
+The tester's shift clock reaches ``clk``, ``axil_aclk`` and ``tck`` through
+separate paths on the chip, so their edges are not aligned to within the
+50 ps of hold uncertainty. Within a chain the flip-flops are therefore grouped
+by clock domain, and a lockup latch (``sg13g2_dllrq_1``, open while its clock
+is low) clocked by the launching domain is placed at every crossing. No chain
+ends on the first stage of a synchronizer. The scan shift simulation runs with
+the three clock ports offset from each other by up to a quarter of the shift
+period.
+
 6.2 Memory BIST
 ---------------
 

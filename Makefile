@@ -1,0 +1,132 @@
+# =============================================================================
+# Makefile
+# Synthesis to placed database, rebuilt when inputs change
+# =============================================================================
+
+FLOW_DIR    := build/flow
+STAMP_DIR   := $(FLOW_DIR)/stamps
+LOG_DIR     := $(FLOW_DIR)/logs
+ORFS_DIR    := $(abspath $(FLOW_DIR)/orfs)
+DESIGN_JSON ?= design.json
+
+OPENROAD   := openroad -no_init -no_splash -threads 8 -exit
+PYTHON_EXE ?= python3
+MEASURE    := /usr/bin/time -f "stage time %e s, peak memory %M kB"
+
+RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+FLOW_SDC  := constraints/clocks_func.sdc constraints/ports_func.sdc constraints/crossings.sdc
+COMMON    := flow/scripts/load.tcl $(FLOW_SDC)
+
+.PHONY: all synth floorplan global place image check-floorplan check-floorplan-fault bench function early ci clean FORCE
+
+all: place image
+
+# -----------------------------------------------------------------------------
+# Content stamps
+# -----------------------------------------------------------------------------
+
+# A stage's stamp holds the hashes of its inputs and is rewritten only when
+# one of them changes, so a stage reruns on content and never on dates.
+define update_stamp
+	@mkdir -p $(STAMP_DIR)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+synth: $(FLOW_DIR)/1_synth.v
+
+# Only the source list of design.json counts, in its order, and not the rest
+# of the file.
+$(STAMP_DIR)/1_synth.sha: FORCE
+	$(call update_stamp,$(RTL_FILES) flow/config.mk constraints/clocks_func.sdc)
+
+$(FLOW_DIR)/1_synth.v: $(STAMP_DIR)/1_synth.sha
+	@mkdir -p $(LOG_DIR)
+	rm -rf $(ORFS_DIR)
+	$(MEASURE) $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
+	  DESIGN_JSON=$(abspath $(DESIGN_JSON)) WORK_HOME=$(ORFS_DIR) synth \
+	  > $(LOG_DIR)/1_synth.log 2>&1
+	cp $(ORFS_DIR)/results/ihp-sg13g2/meadowfoam/base/1_2_yosys.v $@
+
+# -----------------------------------------------------------------------------
+# OpenROAD stages
+# -----------------------------------------------------------------------------
+
+# Each stage reads the database of the stage before and writes its own.
+# $(1) stage, $(2) input, $(3) script, $(4) further inputs
+define stage
+$(STAMP_DIR)/$(1).sha: FORCE | $(2)
+	$$(call update_stamp,$(2) $(3) $(COMMON) $(4))
+
+$(FLOW_DIR)/$(1).odb: $(STAMP_DIR)/$(1).sha | $(2)
+	@mkdir -p $(LOG_DIR)
+	$(MEASURE) $(OPENROAD) $(3) > $(LOG_DIR)/$(1).log 2>&1 || (tail -n 20 $(LOG_DIR)/$(1).log; exit 1)
+	@tail -n 1 $(LOG_DIR)/$(1).log
+endef
+
+$(eval $(call stage,2_1_floorplan,$(FLOW_DIR)/1_synth.v,flow/scripts/floorplan.tcl))
+$(eval $(call stage,2_2_macros,$(FLOW_DIR)/2_1_floorplan.odb,flow/scripts/macros.tcl))
+$(eval $(call stage,2_3_pins,$(FLOW_DIR)/2_2_macros.odb,flow/scripts/pins.tcl,flow/meadowfoam.pins))
+$(eval $(call stage,2_4_regions,$(FLOW_DIR)/2_3_pins.odb,flow/scripts/regions.tcl))
+$(eval $(call stage,2_5_scan,$(FLOW_DIR)/2_4_regions.odb,flow/scripts/scan.tcl))
+$(eval $(call stage,2_6_pdn,$(FLOW_DIR)/2_5_scan.odb,flow/scripts/pdn.tcl))
+$(eval $(call stage,3_1_global,$(FLOW_DIR)/2_6_pdn.odb,flow/scripts/global_place.tcl))
+$(eval $(call stage,3_2_detail,$(FLOW_DIR)/3_1_global.odb,flow/scripts/detail_place.tcl))
+
+floorplan: $(FLOW_DIR)/2_6_pdn.odb
+global: $(FLOW_DIR)/3_1_global.odb
+place: $(FLOW_DIR)/3_2_detail.odb
+
+# -----------------------------------------------------------------------------
+# Picture and checks
+# -----------------------------------------------------------------------------
+
+image: $(FLOW_DIR)/placement.png
+
+$(STAMP_DIR)/placement.sha: FORCE | $(FLOW_DIR)/3_2_detail.odb
+	$(call update_stamp,$(FLOW_DIR)/3_2_detail.def scripts/placement_image.py)
+
+$(FLOW_DIR)/placement.png: $(STAMP_DIR)/placement.sha | $(FLOW_DIR)/3_2_detail.odb
+	$(PYTHON_EXE) scripts/placement_image.py $(FLOW_DIR)/3_2_detail.def $@
+
+CHECK_ODB ?= $(FLOW_DIR)/3_2_detail.odb
+
+check-floorplan: $(CHECK_ODB)
+	CHECK_ODB=$(CHECK_ODB) $(OPENROAD) scripts/check_floorplan.tcl
+
+# The check must fail on a copy with a rotated macro and two swapped pins, and
+# fail on exactly those, since a crash would fail it too.
+check-floorplan-fault: $(CHECK_ODB)
+	SOURCE_ODB=$(CHECK_ODB) $(OPENROAD) tests/cases/damaged_floorplan.tcl > $(LOG_DIR)/damaged.log 2>&1
+	! CHECK_ODB=$(FLOW_DIR)/damaged.odb $(OPENROAD) scripts/check_floorplan.tcl > $(LOG_DIR)/check_damaged.log 2>&1
+	grep "only R0 and MX are allowed" $(LOG_DIR)/check_damaged.log
+	grep "out of order on the west edge" $(LOG_DIR)/check_damaged.log
+	grep "^check_floorplan: [0-9]* failures" $(LOG_DIR)/check_damaged.log
+
+# -----------------------------------------------------------------------------
+# Sign-off command and continuous integration
+# -----------------------------------------------------------------------------
+
+SIGNOFF_CONFIG := signoff/meadowfoam.toml
+SIGNOFF_DIR    := build/signoff
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_DIR)/bench
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/function
+
+early: $(FLOW_DIR)/3_1_global.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_1_global.odb --out $(SIGNOFF_DIR)/early
+
+ci:
+	bash scripts/ci.sh
+
+clean:
+	rm -rf $(FLOW_DIR)
+
+FORCE:

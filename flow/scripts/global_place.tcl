@@ -1,0 +1,128 @@
+# =============================================================================
+# global_place.tcl
+# Global placement, scan stitching and timing repair
+# =============================================================================
+
+source flow/scripts/load.tcl
+read_db $build_dir/2_6_pdn.odb
+read_constraints
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# -----------------------------------------------------------------------------
+# Routing layers
+# -----------------------------------------------------------------------------
+
+# Signals stay on Metal2 to Metal5, and Metal1 carries only cell pins and
+# rails. The grid keeps Metal5 over the macros and TopMetal1 everywhere.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# -----------------------------------------------------------------------------
+# Global placement
+# -----------------------------------------------------------------------------
+
+# With the default step coefficient of 1.05 the placer stopped on divergence
+# at an overflow near 0.15 (GPL-0307). With 1.03 it converges, or on some
+# runs reverts to its best snapshot and goes on.
+global_placement -density 0.60 -max_phi_coef 1.03
+
+# -----------------------------------------------------------------------------
+# Scan chains
+# -----------------------------------------------------------------------------
+
+# Registers are stitched by location into eight chains balanced to within one
+# register. Within each clock the order is a serpentine over rows of the die,
+# 40 um high, from the south edge, where the scan ports are. The clocks follow
+# each other as listed, so that a chain passes from axil_aclk to clk, which
+# are synchronous, and from clk to tck, which the crossing bound covers, but
+# never between axil_aclk and tck, which have no common period.
+set chains       8
+set band_height  [expr {40 * $dbu}]
+set scan_enable  [[$block findBTerm scan_enable] getNet]
+
+# A chain must not end on the first stage of a synchronizer, where the
+# capture would be metastable.
+set first_stages {/first_stage|reset_sync/stages\W+0\W}
+
+set registers {}
+set stitched  0
+foreach clock {axil_aclk clk tck} {
+  set domain {}
+  foreach cell [all_registers -cells -clock [get_clocks $clock]] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set band [expr {$y / $band_height}]
+    set key  [expr {$band % 2 ? -$x : $x}]
+    lappend domain [list $band $key $inst]
+  }
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $domain]] {
+    lappend registers [lindex $entry 2]
+  }
+  puts [format "  %-10s %6d registers" $clock [llength $domain]]
+}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    incr stitched
+  }
+}
+if {$stitched != [llength $registers]} {
+  error "[expr {$stitched - [llength $registers]}] scan flip-flops have none of the three clocks"
+}
+
+set total [llength $registers]
+set first 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set length [expr {$total / $chains + ($chain < $total % $chains)}]
+  set order  [lrange $registers $first [expr {$first + $length - 1}]]
+  incr first $length
+
+  set last [expr {[llength $order] - 1}]
+  while {$last > 0 && [regexp $first_stages [[lindex $order $last] getName]]} {
+    incr last -1
+  }
+  if {$last != [llength $order] - 1} {
+    set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+  }
+
+  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  foreach inst $order {
+    [$inst findITerm SCE] connect $scan_enable
+    [$inst findITerm SCD] connect $previous
+    set previous [[$inst findITerm Q] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_$chain\_[llength [$block getNets]]"]
+      [$inst findITerm Q] connect $previous
+    }
+  }
+  [$block findBTerm "scan_out\[$chain\]"] connect $previous
+  puts [format "  chain %d: %5d registers, %s to %s" $chain [llength $order] \
+    [[lindex $order 0] getName] [[lindex $order end] getName]]
+}
+
+# -----------------------------------------------------------------------------
+# Timing repair
+# -----------------------------------------------------------------------------
+
+# Synthesis gives each module one tie cell of each kind. They are split so
+# that every tied pin gets its own, placed beside it.
+repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
+repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
+
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+repair_timing -setup -repair_tns 100
+
+report_tns
+report_wns
+report_worst_slack -max
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Buffers and ties added by repair join the supply nets
+global_connect
+
+write_stage 3_1_global

@@ -1,0 +1,210 @@
+# =============================================================================
+# pdn.tcl
+# Power grid with east-edge taps
+# =============================================================================
+
+source flow/scripts/load.tcl
+read_db $build_dir/2_5_scan.odb
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set die   [$block getDieArea]
+
+# -----------------------------------------------------------------------------
+# Supply nets
+# -----------------------------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$}       -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}      -power
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$}       -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}      -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# -----------------------------------------------------------------------------
+# Sizes
+# -----------------------------------------------------------------------------
+
+# Widths and pitches in um. A pitch is the distance between two straps of one
+# rail, so each rail takes width over pitch of its layer. Offsets locate a
+# strap's center line. The band pitch is four rows, which keeps every band
+# strap between two rails.
+set rail_width    0.44
+set band_width    2.2
+set band_pitch    15.12
+set macro_width   6.0
+set macro_pitch   20.0
+set column_width  8.0
+set column_pitch  80.0
+set trunk_width   20.0
+set trunk_spacing 4.0
+set tap_length    20.0
+
+set row_height  [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
+set core_x0     [expr {double([$core xMin]) / $dbu}]
+set core_x1     [expr {double([$core xMax]) / $dbu}]
+set core_width  [expr {$core_x1 - $core_x0}]
+
+# The two trunks take the east end of the core, VSS outside. pdngen places a
+# strap by its center line but checks the width as if the offset were its
+# edge, so the VSS trunk ends half a trunk width short of the core edge. The
+# regular TopMetal1 straps stop at least one strap width short of the trunks.
+set trunk_offset [expr {$core_width - 2 * $trunk_width - $trunk_spacing}]
+set trunk_x0     [expr {$trunk_offset - $trunk_width / 2}]
+set column_pairs [expr {int(($trunk_x0 - $column_pitch * 3 / 4 - $column_width * 3 / 2) / $column_pitch) + 1}]
+
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+set metal5   [[[ord::get_db] getTech] findLayer Metal5]
+set macro_x0 [tcl::mathfunc::min {*}[lmap inst $macros {[$inst getBBox] xMin}]]
+
+# -----------------------------------------------------------------------------
+# Rails, straps and trunks
+# -----------------------------------------------------------------------------
+
+# TopMetal1 runs north-south over the whole core and feeds the Metal1 rails,
+# in the channels too, by stacked vias. The trunks take its east end.
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width $column_width \
+  -pitch $column_pitch -spacing [expr {$column_pitch / 2 - $column_width}] \
+  -offset [expr {$column_pitch / 4}] -number_of_straps $column_pairs
+add_pdn_stripe -grid core -layer TopMetal1 -width $trunk_width \
+  -pitch [expr {2 * ($trunk_width + $trunk_spacing)}] -spacing $trunk_spacing \
+  -offset $trunk_offset -number_of_straps 1 -extend_to_boundary
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# Metal5 carries current east to west over the logic band. It is a grid of its
+# own, because pdngen wants the lowest strap above the rails to cross them.
+# Each strap lies between two rails, clear of the stacked vias.
+define_pdn_grid -name band -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid band -layer Metal5 -width $band_width \
+  -pitch $band_pitch -spacing [expr {$band_pitch / 2 - $band_width}] \
+  -offset [expr {$row_height / 2}]
+add_pdn_connect -grid band -layers {Metal5 TopMetal1}
+
+# Metal5 over each macro body crosses its Metal4 VDD!, VDDARRAY! and VSS!
+# pins and joins the TopMetal1 straps above.
+define_pdn_grid -name macros -macro -cells $sram -starts_with POWER
+add_pdn_stripe -grid macros -layer Metal5 -width $macro_width \
+  -pitch $macro_pitch -spacing [expr {$macro_pitch / 2 - $macro_width}] \
+  -offset [expr {$macro_width / 2 + 2.0}]
+add_pdn_connect -grid macros -layers {Metal4 Metal5}
+add_pdn_connect -grid macros -layers {Metal5 TopMetal1}
+
+pdngen -dont_add_pins
+
+# -----------------------------------------------------------------------------
+# Channels
+# -----------------------------------------------------------------------------
+
+# Channels keep their Metal5 for signals, so the band straps that pdngen runs
+# through them are cut back to the macro column with their vias to TopMetal1.
+set channels {}
+foreach upper $macros {
+  if {[$upper getOrient] ne "R0"} {
+    continue
+  }
+  set below [lmap inst $macros {
+    expr {[[$inst getBBox] yMax] <= [[$upper getBBox] yMin] ? [[$inst getBBox] yMax] : [$core yMin]}
+  }]
+  lappend channels [list [tcl::mathfunc::max {*}$below] [[$upper getBBox] yMin]]
+}
+
+proc in_channel {box} {
+  global channels macro_x0
+  foreach channel $channels {
+    lassign $channel y0 y1
+    if {[$box xMax] > $macro_x0 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set cut 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    set straps {}
+    set vias   {}
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        lappend vias [list $box [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      } elseif {[$box getTechLayer] eq $metal5 && [$box getDX] > $band_pitch * $dbu && [in_channel $box]} {
+        lappend straps $box
+      }
+    }
+    foreach strap $straps {
+      set x0 [expr {max([$strap xMin], $macro_x0)}]
+      set y0 [$strap yMin]
+      set x1 [$strap xMax]
+      set y1 [$strap yMax]
+      foreach via $vias {
+        lassign $via box x y
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+          odb::dbSBox_destroy $box
+        }
+      }
+      if {[$strap xMin] < $macro_x0} {
+        odb::dbSBox_create $swire $metal5 [$strap xMin] $y0 $macro_x0 $y1 [$strap getWireShapeType]
+      }
+      odb::dbSBox_destroy $strap
+      incr cut
+    }
+  }
+}
+puts "Cut $cut Metal5 straps out of the channels"
+
+# -----------------------------------------------------------------------------
+# Supply taps
+# -----------------------------------------------------------------------------
+
+# The chip joins each rail from TopMetal2 at five taps on its trunk: both east
+# corners and a quarter, a half and three quarters of the height. These are
+# the only supply pins.
+set topmetal1 [[[ord::get_db] getTech] findLayer TopMetal1]
+set die_y0    [$die yMin]
+set die_y1    [$die yMax]
+set tap       [expr {round($tap_length * $dbu)}]
+foreach net {VDD VSS} type {POWER GROUND} {
+  set trunk ""
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $topmetal1 && [$box getDX] == round($trunk_width * $dbu)} {
+        set trunk $box
+      }
+    }
+  }
+  if {$trunk eq ""} {
+    error "no TopMetal1 trunk found for $net"
+  }
+  set bterm [odb::dbBTerm_create [$block findNet $net] $net]
+  $bterm setSigType $type
+  $bterm setIoType INOUT
+  foreach fraction {0 0.25 0.5 0.75 1} {
+    set y0  [expr {round($die_y0 + $fraction * ($die_y1 - $die_y0) - $tap / 2)}]
+    set y0  [expr {min(max($y0, $die_y0), $die_y1 - $tap)}]
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin $topmetal1 [$trunk xMin] $y0 [$trunk xMax] [expr {$y0 + $tap}]
+    $pin setPlacementStatus FIRM
+    puts [format "  %s tap %-5s %9.2f %9.2f %9.2f %9.2f" $net $fraction \
+      [expr {double([$trunk xMin]) / $dbu}] [expr {double($y0) / $dbu}] \
+      [expr {double([$trunk xMax]) / $dbu}] [expr {double($y0 + $tap) / $dbu}]]
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_stage 2_6_pdn
