@@ -120,8 +120,10 @@ bench:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/function
 
-early: $(FLOW_DIR)/3_1_global.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_1_global.odb --out $(SIGNOFF_DIR)/early
+EARLY_ODB ?= $(FLOW_DIR)/3_2_detail.odb
+
+early: $(EARLY_ODB)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_ODB) --out $(SIGNOFF_DIR)/early
 
 ci:
 	bash scripts/ci.sh

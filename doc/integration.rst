@@ -11,10 +11,11 @@ Meadowfoam-DMS Integration Notes
 =======
 
 Meadowfoam-DMS (``meadowfoam``) is a flat hard block for the sensor's logic
-die, one per chip. It contains about 32,000 cells and ten
-``RM_IHPSG13_1P_512x64_c2_bm_bist`` macros and runs from one 1.2 V supply
-(``VDD``, ``VSS``). The die is about 1,695 x 2,373 um until the trial
-synthesis sets it, and the LEF abstract gives the final outline. The west
+die, one per chip. It contains about 50,000 cells after the trial synthesis
+and ten ``RM_IHPSG13_1P_512x64_c2_bm_bist`` macros and runs from one 1.2 V
+supply (``VDD``, ``VSS``). The die is 1,831.20 x 2,570.40 um from the trial
+synthesis until RTL freeze fixes it, and the LEF abstract gives the final
+outline. The west
 edge faces the readout and the downstream ISP, which both connect there, and
 the east edge lies under the chip's TopMetal2 core straps. Ports and
 registers are specified in Meadowfoam-DMS Interface, and function, floorplan
@@ -78,19 +79,29 @@ The block has five taps on each rail, all TopMetal1 pins on the east edge.
 The chip must connect every one of the ten taps to its TopMetal2 core straps,
 because the grid and its IR budget assume all five taps of a rail. Table 3
 gives the tap heights above the south core edge, with ``H`` the core height
-(2,344.6 um at the planned size).
+(2,540.16 um from the trial synthesis).
 
-.. table:: Table 3. Supply taps (estimate)
+.. list-table:: Table 3. Supply taps
+   :header-rows: 1
 
-   ======================  =============  ===================
-   Tap                     Height         At the planned size
-   ======================  =============  ===================
-   South-east corner       0              0
-   One quarter             ``H`` / 4      586 um
-   One half                ``H`` / 2      1,172 um
-   Three quarters          3 ``H`` / 4    1,758 um
-   North-east corner       ``H``          2,345 um
-   ======================  =============  ===================
+   * - Tap
+     - Height
+     - From the trial synthesis
+   * - South-east corner
+     - 0
+     - 0
+   * - One quarter
+     - ``H`` / 4
+     - 635 um
+   * - One half
+     - ``H`` / 2
+     - 1,270 um
+   * - Three quarters
+     - 3 ``H`` / 4
+     - 1,905 um
+   * - North-east corner
+     - ``H``
+     - 2,540 um
 
 At each height the ``VDD`` and ``VSS`` pins lie one above the other, matched
 to one strap pair of the chip, and the LEF abstract gives their exact
@@ -214,5 +225,5 @@ Table 6 lists them.
    IR and current-density maps    both peak cases at 1.25 times peak, with the grid's pitches and widths
    =============================  ======================================================================
 
-Figures in these notes marked as estimates rest on the planned cell area and
-the typical Liberty models. The signed-off views replace them.
+Figures in these notes marked as estimates rest on the typical Liberty models
+and, for power, on the planned logic load. The signed-off views replace them.

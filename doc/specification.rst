@@ -435,24 +435,41 @@ west and east and 14 um on the south and north, which keeps the 1.4:1 ratio.
    H_die    = H_core + 28 um
 
 The floorplan script rounds the core to whole sites (0.48 um) and rows
-(3.78 um). Table 9 applies the formulas to the planned cell area of 0.58 mm2.
-That area is an estimate, and Tables 9 and 10 are recomputed with the trial
-synthesis figure before the outline is fixed at RTL freeze.
+(3.78 um), and the die margins to 10.08 um and 15.12 um. Table 9 applies the
+formulas to the trial synthesis, whose cell area with every register at the
+size of its scan twin is 0.937 mm2, against the 0.58 mm2 of the plan. The
+outline is fixed at RTL freeze.
 
-.. table:: Table 9. Outline from the planned cell area
+.. list-table:: Table 9. Outline from the trial synthesis
+   :header-rows: 1
 
-   ==================================  ======================  ==================================================
-   Quantity                            Value                   Note
-   ==================================  ======================  ==================================================
-   Cell area ``A_cells``               0.58 mm2                estimate, replaced by the trial synthesis figure
-   Macro area ``A_macros``             1.501 mm2
-   Core area                           3.926 mm2               estimate
-   Core, width x height                1,674.7 x 2,344.6 um    estimate
-   Die, width x height                 1,694.7 x 2,372.6 um    estimate
-   Logic band width                    890.2 um                core width less one macro length, estimate
-   Channel height                      85.4 um                 section 7.2, estimate
-   Column margin with 80 um channels   27.2 um                 section 7.2, estimate
-   ==================================  ======================  ==================================================
+   * - Quantity
+     - Value
+     - Note
+   * - Cell area ``A_cells``
+     - 0.937 mm2
+     - 50,165 cells, 8,814 scan registers
+   * - Macro area ``A_macros``
+     - 1.501 mm2
+     -
+   * - Core area
+     - 4.600 mm2
+     - 53.0% utilization as built
+   * - Core, width x height
+     - 1,811.04 x 2,540.16 um
+     - 1.403:1
+   * - Die, width x height
+     - 1,831.20 x 2,570.40 um
+     -
+   * - Logic band width
+     - 1,026.6 um
+     - core width less one macro length
+   * - Channel height
+     - 124.55 um
+     - section 7.2
+   * - Column margin with 80 um channels
+     - 222.8 um
+     - section 7.2
 
 7.2 Macro column
 ----------------
@@ -477,25 +494,41 @@ The channel height follows from the core height:
 The floorplan script computes it and stops when it falls under 80 um. An
 80 um channel holds about 190 tracks on each of Metal3 and Metal5, enough
 for the 232 nets at the mouth of the white channel and the local wiring of
-its cells. At the planned cell area the channels are 85.4 um high. With
-80 um channels the column needs 2,317.4 um of the 2,344.6 um core height, a
-margin of 27.2 um, and the margin is gone below a cell area of 0.532 mm2.
+its cells. At the trial cell area the channels are 124.55 um high. With
+80 um channels the column would need 2,317.4 um of the 2,540.16 um core
+height.
 
 Table 10 lists the column from north to south, with the macro indices of the
 interface document. The channels are given as heights above the south core
-edge at the planned cell area.
+edge.
 
-.. table:: Table 10. Macro column (estimate)
+.. list-table:: Table 10. Macro column
+   :header-rows: 1
 
-   ============  ===============================  ===============================  ====================
-   Pair          North macro, R0                  South macro, MX                  Channel (um)
-   ============  ===============================  ===============================  ====================
-   Raw even      0, raw, high gain, even          1, raw, low gain, even           2,067.8 to 2,153.2
-   Raw odd       2, raw, high gain, odd           3, raw, low gain, odd            1,598.7 to 1,684.1
-   Merged even   4, merged, lines 1-2, even       5, merged, lines 3-4, even       1,129.6 to 1,215.0
-   Merged odd    6, merged, lines 1-2, odd        7, merged, lines 3-4, odd        660.5 to 745.9
-   White         8, white, even                   9, white, odd                    191.3 to 276.8
-   ============  ===============================  ===============================  ====================
+   * - Pair
+     - North macro, R0
+     - South macro, MX
+     - Channel (um)
+   * - Raw even
+     - 0, raw, high gain, even
+     - 1, raw, low gain, even
+     - 2,224.27 to 2,348.82
+   * - Raw odd
+     - 2, raw, high gain, odd
+     - 3, raw, low gain, odd
+     - 1,716.04 to 1,840.59
+   * - Merged even
+     - 4, merged, lines 1-2, even
+     - 5, merged, lines 3-4, even
+     - 1,207.81 to 1,332.36
+   * - Merged odd
+     - 6, merged, lines 1-2, odd
+     - 7, merged, lines 3-4, odd
+     - 699.58 to 824.13
+   * - White
+     - 8, white, even
+     - 9, white, odd
+     - 191.35 to 315.90
 
 A channel contains the ``A_DOUT`` capture flip-flops of its two macros along
 their pins, their write-data and address registers and their BIST collars. No
@@ -697,6 +730,11 @@ inner taps carry 33 to 37 mA and the corner taps 19 mA. The largest via load
 is where a trunk feeds the Metal5 over one macro body, about 20 mA, which
 needs at least 21 TopVia1 cuts a rail. A macro draws 9.2 mA a rail, which
 needs at least 33 Via4 cuts between its pins and the straps.
+
+The trial synthesis holds 8,814 registers, 1.8 times the plan's count, so the
+logic will draw more than the 50 mW budgeted in Table 13. The first power run
+on the maximum-texture workload replaces that figure, and the band's Metal5
+share is set from it and from the first congestion map.
 
 9 Risks
 =======

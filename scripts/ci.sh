@@ -27,11 +27,12 @@ step() {
 # Sign-off command on the sources
 step "bench and mutants" make function
 
-# Flow through global placement, then constraints and floorplan on it
-step "flow to global placement" make global
+# Flow through placement, then constraints and floorplan on it
+# The floorplan check needs legal rows, so it reads the detailed placement.
+step "flow to placement" make place
 step "early sign-off" make early
-step "floorplan check" make check-floorplan CHECK_ODB=build/flow/3_1_global.odb
-step "floorplan check on a damaged copy" make check-floorplan-fault CHECK_ODB=build/flow/3_1_global.odb
+step "floorplan check" make check-floorplan
+step "floorplan check on a damaged copy" make check-floorplan-fault
 
 for name in "${failures[@]}"; do
   echo "ci: failed: $name"

@@ -1,0 +1,112 @@
+.. =============================================================================
+.. index.rst
+.. Table of implementation and verification runs
+.. =============================================================================
+
+##########################
+Meadowfoam-DMS Run Summary
+##########################
+
+1 Runs
+======
+
+Table 1 lists every run that decided something, in the order they were
+made. Slack is at the slow corner (1.08 V, 125 C) with ideal clocks and
+parasitics estimated from placement. Overflow and DRC are blank until a run
+reaches global and detailed routing.
+
+.. list-table:: Table 1. Runs
+   :header-rows: 1
+   :widths: 8 12 18 8 8 8 8 8 22 14
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - B1
+     - before ``9731a93``
+     - testbench, seven runs
+     -
+     -
+     -
+     -
+     -
+     -
+     - Status Flag Lost on the Clear's Edge
+   * - S1
+     - ``af1116f``
+     - unit synthesis, 2 to 8 directions
+     -
+     -
+     -
+     -
+     -
+     - see record
+     - Trial Synthesis
+   * - S2
+     - ``af1116f``
+     - ORFS synthesis
+     -
+     -
+     -
+     -
+     -
+     - 50,165 cells, 0.848 mm2
+     - Trial Synthesis
+   * - P1
+     - before ``1301059``
+     - detailed placement
+     - -0.14
+     - -0.24
+     - -0.48
+     -
+     -
+     - 54.6% of 4.60 mm2
+     - Trial Netlist Placed
+   * - P2
+     - ``1301059``
+     - detailed placement
+     - -0.14
+     - -0.24
+     - -0.48
+     -
+     -
+     - 55% of 4.60 mm2
+     - Trial Netlist Placed
+
+2 Sign-off command
+==================
+
+The sign-off command has been run with ``--only`` on the sources and with
+``--early`` on the placed database. Table 2 gives the verdicts. The whole
+run, which needs a routed layout, has not been made.
+
+.. list-table:: Table 2. Sign-off checks run so far
+   :header-rows: 1
+
+   * - Checks
+     - Commit
+     - Verdict
+     - Figures
+   * - lock, design, bench
+     - ``af1116f``
+     - pass, 12 of 12 bench items
+     - ``bench_pixels_per_clock`` 2, ``bench_excess_latency_clocks`` 31
+   * - mutants
+     - ``f419256``
+     - pass, 26 of 30 and 19 of 20
+     - five survivors, listed in the bench record
+   * - coverage
+     - ``9731a93``
+     - pass, 3 of 3 items
+     - 17 points uncovered, 12 of them in direction codes that two directions switch off
+   * - early, on P2's global placement
+     - ``1301059``
+     - partial: sdc, constrained and exceptions pass in every mode
+     - 75,333 timed endpoints, 13 exceptions
