@@ -79,6 +79,16 @@ reaches global and detailed routing.
      -
      - 55% of 4.60 mm2
      - Trial Netlist Placed
+   * - P3
+     - ``bb4b631``
+     - detailed placement, clean checkout, CI steps
+     - -0.14
+     - -0.24
+     - -0.48
+     -
+     -
+     - 55% of 4.60 mm2
+     - Trial Netlist Placed
 
 2 Sign-off command
 ==================

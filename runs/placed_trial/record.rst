@@ -58,7 +58,9 @@ Run P1 placed with the same slack, but the floorplan check failed on it:
 The power grid stage connects the supplies of the cells it sees, and the
 buffers and tie cells that placement and repair add later were left off the
 supply nets. Both placement stages now run ``global_connect`` before they
-write their database, and run P2 passes the check with the same timing.
+write their database, and run P2 passes the check with the same timing. Run
+P3 repeated the flow on a clean checkout with the CI steps at 8 threads and
+gave the same figures to the last digit.
 
 .. list-table:: Table 1. Before and after
    :header-rows: 1

@@ -19,9 +19,12 @@ file, TAP and MBIST along the south edge).
 
 ## Status
 
-Figures come from the runs listed in `runs/index.rst`, made on commit
-`COMMIT` of this repository. The design is **not signed off**: no layout has
-been routed yet, so the full `signoff run` has not been made.
+Figures come from the runs listed in `runs/index.rst`. The bench, mutant and
+coverage figures were made on commits `af1116f` to `f419256`, and the
+synthesis, placement and early sign-off figures were reproduced by the CI
+steps on a clean checkout of commit `bb4b631`, whose RTL and bench equal
+those of `f419256`. The design is **not signed off**: no layout has been
+routed yet, so the full `signoff run` has not been made.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
