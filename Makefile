@@ -17,7 +17,7 @@ RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open
 FLOW_SDC  := constraints/clocks_func.sdc constraints/ports_func.sdc constraints/crossings.sdc
 COMMON    := flow/scripts/load.tcl $(FLOW_SDC)
 
-.PHONY: all synth floorplan global place image check-floorplan check-floorplan-fault bench function early ci clean FORCE
+.PHONY: all synth floorplan global place image congestion check-floorplan check-floorplan-fault bench function early ci clean FORCE
 
 all: place image
 
@@ -93,6 +93,14 @@ $(STAMP_DIR)/placement.sha: FORCE | $(FLOW_DIR)/3_2_detail.odb
 $(FLOW_DIR)/placement.png: $(STAMP_DIR)/placement.sha | $(FLOW_DIR)/3_2_detail.odb
 	$(PYTHON_EXE) scripts/placement_image.py $(FLOW_DIR)/3_2_detail.def $@
 
+congestion: $(FLOW_DIR)/congestion.png
+
+$(STAMP_DIR)/congestion.sha: FORCE | $(FLOW_DIR)/5_1_groute.odb
+	$(call update_stamp,$(FLOW_DIR)/5_1_groute.guide scripts/congestion_image.py)
+
+$(FLOW_DIR)/congestion.png: $(STAMP_DIR)/congestion.sha | $(FLOW_DIR)/5_1_groute.odb
+	$(PYTHON_EXE) scripts/congestion_image.py $(FLOW_DIR)/5_1_groute.guide $@
+
 CHECK_ODB ?= $(FLOW_DIR)/3_2_detail.odb
 
 check-floorplan: $(CHECK_ODB)
@@ -132,3 +140,52 @@ clean:
 	rm -rf $(FLOW_DIR)
 
 FORCE:
+
+# -----------------------------------------------------------------------------
+# Project checks outside sign-off
+# -----------------------------------------------------------------------------
+
+# The checks read the placed database as it stands and never start the
+# flow. A missing database fails them.
+OWN_DIR    := build/ownchecks
+SCAN_ODB   ?= $(FLOW_DIR)/3_2_detail.odb
+OWN_ROAD   := openroad -no_init -no_splash -threads 3 -exit
+FAULT_MASK := 221
+
+.PHONY: check-resets check-resets-fault check-scan check-scan-offset check-scan-fault check-mbist check-mbist-fault
+
+check-resets:
+	scripts/reset_x_check
+
+# A read response left without reset must fail the check on that port.
+check-resets-fault:
+	@mkdir -p $(OWN_DIR)
+	! scripts/reset_x_check tests/cases/reset_x_rresp_unreset.patch > $(OWN_DIR)/reset_x_fault.log 2>&1
+	grep -m 1 "s_axil_rresp\[[01]\] is x" $(OWN_DIR)/reset_x_fault.log
+	grep "^reset_x_check: FAIL, [0-9]* unknown samples on control outputs" $(OWN_DIR)/reset_x_fault.log
+
+check-scan:
+	scripts/scan_shift $(SCAN_ODB)
+
+# The clock ports a quarter period apart, axil_aclk first, then clk, then tck
+check-scan-offset:
+	scripts/scan_shift $(SCAN_ODB) --offsets 10 0 20
+
+# A copy with chain 3 cut at its first flip-flop must fail on that chain.
+check-scan-fault:
+	@mkdir -p $(OWN_DIR)
+	SOURCE_ODB=$(SCAN_ODB) CUT_ODB=$(OWN_DIR)/scan_cut.odb $(OWN_ROAD) tests/cases/cut_scan_chain.tcl > $(OWN_DIR)/scan_cut_make.log 2>&1
+	! scripts/scan_shift $(OWN_DIR)/scan_cut.odb > $(OWN_DIR)/scan_cut.log 2>&1
+	grep -x "scan_shift: chain 3: pattern never arrives intact" $(OWN_DIR)/scan_cut.log
+	grep -x "scan_shift: FAIL" $(OWN_DIR)/scan_cut.log
+
+check-mbist:
+	scripts/mbist_netlist $(SCAN_ODB)
+
+# Stuck bits in macros 0, 5 and 9 must set exactly those FAIL bits, and must
+# fail a run that expects none.
+check-mbist-fault:
+	@mkdir -p $(OWN_DIR)
+	scripts/mbist_netlist $(SCAN_ODB) --fault-mask $(FAULT_MASK)
+	! scripts/mbist_netlist $(SCAN_ODB) --fault-mask $(FAULT_MASK) --expect 0 > $(OWN_DIR)/mbist_fault.log 2>&1
+	grep -x "mbist_netlist: FAIL bits 1000100001, expected 0000000000" $(OWN_DIR)/mbist_fault.log

@@ -90,6 +90,10 @@ reaches global and detailed routing.
      - 55% of 4.60 mm2
      - Trial Netlist Placed
 
+Own checks on the placed netlist are recorded in Own Checks on the Placed
+Netlist (run C1): the reset X check and the netlist MBIST pass, and the scan
+shift fails on chain 7 and with offset clock ports.
+
 2 Sign-off command
 ==================
 

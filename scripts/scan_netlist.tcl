@@ -1,0 +1,59 @@
+# ==============================================================================
+# scan_netlist.tcl
+# Netlist and stitched chain lengths from a placed database
+# ==============================================================================
+
+read_db $env(SCAN_ODB)
+write_verilog $env(SCAN_NETLIST)
+
+set block [ord::get_db_block]
+
+# -----------------------------------------------------------------------------
+# Register count
+# -----------------------------------------------------------------------------
+
+set registers 0
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    incr registers
+  }
+}
+puts "scan_netlist: $registers scan flip-flops"
+
+# -----------------------------------------------------------------------------
+# Chains as stitched
+# -----------------------------------------------------------------------------
+
+# Scan flip-flops whose SCD the net reaches, through the buffers that port
+# buffering and repair put on it
+proc scan_sinks {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_sdf* $master] && [[$iterm getMTerm] getName] eq "SCD"} {
+      lappend found $inst
+    } elseif {[string match sg13g2_buf_* $master]} {
+      set found [concat $found [scan_sinks [[$inst findITerm X] getNet]]]
+    }
+  }
+  return $found
+}
+
+for {set chain 0} {$chain < 8} {incr chain} {
+  set net    [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  set sinks  [scan_sinks $net]
+  while {[llength $sinks] == 1} {
+    incr length
+    set net   [[[lindex $sinks 0] findITerm Q] getNet]
+    set sinks [scan_sinks $net]
+  }
+  if {[llength $sinks] > 1} {
+    puts "scan_netlist: chain $chain forks after $length flip-flops"
+  }
+  puts "scan_netlist: chain $chain stitched $length"
+}
