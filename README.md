@@ -37,6 +37,9 @@ routed yet, so the full `signoff run` has not been made.
 | Core utilization at floorplan | 53% | 53.0% (54.6% placed) | `make place` |
 | Core aspect | 1.4:1 tall | 1,811.04 x 2,540.16 um (1.403) | `make floorplan` |
 | Placed setup slack, slow corner | no worse than -0.43 ns | -0.14 ns (TNS -0.24 ns) | `make place` |
+| No control output unknown after each reset | pass | pass | `make check-resets` (run C1) |
+| Scan shift through eight chains | pass | fails on chain 7 (1,100 of 1,101 bits) | `make check-scan` (run C1) |
+| MBIST on the placed netlist | pass on every macro | pass on all ten | `make check-mbist` (run C1) |
 | Hold, static IR drop, DRC, LVS | sign-off | not run | open |
 
 ## Layout of the repository
@@ -72,6 +75,7 @@ SIGNOFF PASS from `signoff run signoff/meadowfoam.toml` counts as signed off.
 | `make place` | floorplan, macros, pins, regions, scan, power grid, global and detailed placement |
 | `make image` | placement picture |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
+| `make check-resets`, `check-scan`, `check-mbist` | the project's own checks, each with a `-fault` variant that must fail |
 
 Every stage writes its own database under `build/flow/` and is redone only
 when the content of its inputs changes.
@@ -80,9 +84,10 @@ when the content of its inputs changes.
 
 - Clock trees, routing, GDS and the full sign-off in every mode.
 - Hold is not repaired before the clock tree (-0.48 ns at placement).
-- Scan chains cross clock domains without lockup latches. The specification
-  (section 6.1) asks for a lockup latch at every crossing, which the scan
-  stage does not insert yet.
+- Scan stitching puts the TAP's falling-edge `tdo` flip-flop in mid-chain 7,
+  which loses one bit in shift. Chains also cross clock domains without
+  lockup latches, which the specification (section 6.1) asks for. Both stand
+  in `signoff/pending`.
 - The size is 50,165 cells against the planned 32,000, with every allowed
   value of `WHITE_DIRECTIONS` above the plan (section 7 of the specification).
 - IR drop and current density are estimated only, from a resistor model.
