@@ -1,6 +1,6 @@
 # =============================================================================
 # Makefile
-# Synthesis to placed database, rebuilt when inputs change
+# Synthesis to global routing, rebuilt when inputs change
 # =============================================================================
 
 FLOW_DIR    := build/flow
@@ -17,7 +17,7 @@ RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open
 FLOW_SDC  := constraints/clocks_func.sdc constraints/ports_func.sdc constraints/crossings.sdc
 COMMON    := flow/scripts/load.tcl $(FLOW_SDC)
 
-.PHONY: all synth floorplan global place image congestion check-floorplan check-floorplan-fault bench function early ci clean FORCE
+.PHONY: all synth floorplan global place cts groute image congestion check-floorplan check-floorplan-fault bench function early ci clean FORCE
 
 all: place image
 
@@ -77,9 +77,14 @@ $(eval $(call stage,2_6_pdn,$(FLOW_DIR)/2_5_scan.odb,flow/scripts/pdn.tcl))
 $(eval $(call stage,3_1_global,$(FLOW_DIR)/2_6_pdn.odb,flow/scripts/global_place.tcl))
 $(eval $(call stage,3_2_detail,$(FLOW_DIR)/3_1_global.odb,flow/scripts/detail_place.tcl))
 
+$(eval $(call stage,4_cts,$(FLOW_DIR)/3_2_detail.odb,flow/scripts/cts.tcl))
+$(eval $(call stage,5_1_groute,$(FLOW_DIR)/4_cts.odb,flow/scripts/global_route.tcl))
+
 floorplan: $(FLOW_DIR)/2_6_pdn.odb
 global: $(FLOW_DIR)/3_1_global.odb
 place: $(FLOW_DIR)/3_2_detail.odb
+cts: $(FLOW_DIR)/4_cts.odb
+groute: $(FLOW_DIR)/5_1_groute.odb
 
 # -----------------------------------------------------------------------------
 # Picture and checks

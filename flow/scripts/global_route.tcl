@@ -1,0 +1,119 @@
+# =============================================================================
+# global_route.tcl
+# Global routing, channel load and timing on its parasitics
+# =============================================================================
+
+source flow/scripts/load.tcl
+read_db $build_dir/4_cts.odb
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# -----------------------------------------------------------------------------
+# Routing layers
+# -----------------------------------------------------------------------------
+
+# Metal1 carries only cell pins and rails, as in placement. The reductions
+# leave room on Metal2 and Metal3 for the pin access that the global router
+# does not see, over the tracks that the floorplan put on the cell grid.
+set adjustments {
+  Metal2 0.65
+  Metal3 0.50
+  Metal4 0.15
+  Metal5 0.15
+}
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+dict for {layer adjustment} $adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# -----------------------------------------------------------------------------
+# Global routing
+# -----------------------------------------------------------------------------
+
+# An extra iteration against overflow takes about a minute at this size, so
+# they stop at 20 and the remaining overflow is reported.
+global_route \
+  -congestion_iterations      20 \
+  -congestion_report_file     $build_dir/5_1_congestion.rpt \
+  -allow_congestion \
+  -verbose
+write_guides $build_dir/5_1_groute.guide
+
+# -----------------------------------------------------------------------------
+# Channel mouths
+# -----------------------------------------------------------------------------
+
+# A channel's nets reach the logic band across the west end of the channel,
+# on the east-west layers. Each guide that crosses that line holds one track
+# of its layer.
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros [list [[$inst getBBox] yMin] $inst]
+  }
+}
+set macros [lmap entry [lsort -integer -index 0 $macros] {lindex $entry 1}]
+set mouth  [tcl::mathfunc::min {*}[lmap inst $macros {[$inst getBBox] xMin}]]
+
+set channels {}
+foreach lower [lrange $macros 0 end-1] upper [lrange $macros 1 end] {
+  set bottom [[$lower getBBox] yMax]
+  set top    [[$upper getBBox] yMin]
+  if {$top - $bottom > 10 * $dbu} {
+    lappend channels [list [file dirname [file dirname [$upper getName]]] $bottom $top]
+  }
+}
+
+set tech   [ord::get_db_tech]
+set counts {}
+foreach net [$block getNets] {
+  foreach guide [$net getGuides] {
+    set box   [$guide getBox]
+    set layer [[$guide getLayer] getName]
+    if {[$box xMin] > $mouth || [$box xMax] <= $mouth || $layer ni {Metal3 Metal5}} {
+      continue
+    }
+    foreach channel $channels {
+      lassign $channel name bottom top
+      if {[$box yMin] >= $bottom && [$box yMax] <= $top} {
+        dict incr counts $name,$layer
+      }
+    }
+  }
+}
+
+puts "Channel mouths at x = [expr {double($mouth) / $dbu}] um"
+foreach channel [lreverse $channels] {
+  lassign $channel name bottom top
+  foreach layer {Metal3 Metal5} {
+    set tracks   [expr {int(($top - $bottom) / double($dbu) / 0.42)}]
+    set usable   [expr {int($tracks * (1.0 - [dict get $adjustments $layer]))}]
+    set used     [expr {[dict exists $counts $name,$layer] ? [dict get $counts $name,$layer] : 0}]
+    puts [format "  %-18s %6.1f to %6.1f um  %-6s %4d of %4d tracks (%4d before adjustment)  %5.1f%%" \
+      $name [expr {double($bottom) / $dbu}] [expr {double($top) / $dbu}] $layer $used $usable $tracks \
+      [expr {100.0 * $used / $usable}]]
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Timing on global routes
+# -----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+  set scene [sta::find_scene $corner]
+  puts [format "  %-5s setup WNS %7.3f  TNS %9.3f  hold WNS %7.3f  TNS %9.3f ns" $corner \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+}
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout
+
+write_stage 5_1_groute
