@@ -89,6 +89,16 @@ reaches global and detailed routing.
      -
      - 55% of 4.60 mm2
      - Trial Netlist Placed
+   * - G1
+     - ``d1946f2``
+     - global route, not converged
+     - -6.67
+     - -1662
+     - -2.35
+     - 31,906
+     -
+     - clock trees added to P2
+     - Clock Trees and Global Route
 
 Own checks on the placed netlist are recorded in Own Checks on the Placed
 Netlist (run C1): the reset X check and the netlist MBIST pass, and the scan
