@@ -40,6 +40,7 @@ routed yet, so the full `signoff run` has not been made.
 | No control output unknown after each reset | pass | pass | `make check-resets` (run C1) |
 | Scan shift through eight chains | pass | fails on chain 7 (1,100 of 1,101 bits) | `make check-scan` (run C1) |
 | MBIST on the placed netlist | pass on every macro | pass on all ten | `make check-mbist` (run C1) |
+| Global route overflow | none | 31,906 | run G1 |
 | Hold, static IR drop, DRC, LVS | sign-off | not run | open |
 
 ## Layout of the repository
@@ -73,6 +74,7 @@ SIGNOFF PASS from `signoff run signoff/meadowfoam.toml` counts as signed off.
 | `make bench` | testbench runs on the RTL |
 | `make synth` | ORFS synthesis to `build/flow/1_synth.v` |
 | `make place` | floorplan, macros, pins, regions, scan, power grid, global and detailed placement |
+| `make cts`, `make groute` | clock trees with timing repair, then global routing and its congestion map |
 | `make image` | placement picture |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make check-resets`, `check-scan`, `check-mbist` | the project's own checks, each with a `-fault` variant that must fail |
@@ -82,8 +84,12 @@ when the content of its inputs changes.
 
 ## Open
 
-- Clock trees, routing, GDS and the full sign-off in every mode.
-- Hold is not repaired before the clock tree (-0.48 ns at placement).
+- Routing, GDS and the full sign-off in every mode. The first clock tree and
+  global route (run G1, `make cts groute`) do not converge: 31,906 overflows
+  at the raw and merged channel mouths and -6.67 ns setup on global-route
+  parasitics, so detailed routing was not started. The unit regions are to
+  be widened over the empty band first.
+- The `clk` tree has 1.04 ns of skew from the line-buffer branches (run G1).
 - Scan stitching puts the TAP's falling-edge `tdo` flip-flop in mid-chain 7,
   which loses one bit in shift. Chains also cross clock domains without
   lockup latches, which the specification (section 6.1) asks for. Both stand
