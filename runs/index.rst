@@ -101,8 +101,10 @@ reaches global and detailed routing.
      - Clock Trees and Global Route
 
 Own checks on the placed netlist are recorded in Own Checks on the Placed
-Netlist (run C1): the reset X check and the netlist MBIST pass, and the scan
-shift fails on chain 7 and with offset clock ports.
+Netlist (runs C1 and C2): the reset X check and the netlist MBIST pass, the
+scan shift fails on chain 7 in C1 and passes in C2 once falling-edge
+flip-flops head their chains, and the shift with offset clock ports fails in
+both.
 
 2 Sign-off command
 ==================

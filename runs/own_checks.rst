@@ -24,7 +24,7 @@ run P2 (``make check-resets``, ``check-scan``, ``check-scan-offset``,
      - pass: no control output unknown after power-on or after each reset alone
      - fails with one read-response flop left without reset
    * - scan shift, one 40 ns waveform on all clock ports
-     - **fail**: chain 7 shifts 1,100 bits of 1,101, the other seven pass
+     - **fail**: chain 7 shifts 1,100 bits of 1,101, the other seven pass (pass in run C2)
      - fails with chain 3 cut
    * - scan shift, clock ports offset by a quarter period
      - **fail**: 8,811 of 8,814 bits
@@ -42,6 +42,12 @@ passes on the bit it received half a cycle earlier and the chain loses one
 bit. Moved to the head of chain 7 in a copy of the database, every chain
 matched its stitched length. The stitching in the global placement stage must
 therefore put falling-edge flip-flops at a chain head.
+
+Run C2 repeated the scan checks after that change to the stitching. Every
+chain now shifts its stitched length with aligned clocks (``make check-scan``:
+PASS, 8,814 flip-flops), and placement timing is unchanged (WNS -0.14 ns,
+TNS -0.24 ns). With offset clock ports, chain 0 shifts 1,101 of 1,102 bits
+and chain 7 loses its pattern, as expected without lockup latches.
 
 The offset run fails as expected: the chains cross from ``clk`` to ``tck``
 flip-flops without lockup latches, which the specification (section 6.1) now

@@ -73,12 +73,34 @@ if {$stitched != [llength $registers]} {
   error "[expr {$stitched - [llength $registers]}] scan flip-flops have none of the three clocks"
 }
 
+# A flip-flop on the falling edge passes on, in mid-chain, the bit that the
+# flip-flop before it took half a cycle earlier, and so holds no bit of its
+# own. Each one therefore heads its chain.
+set falling {}
+foreach clock {axil_aclk clk tck} {
+  foreach cell [all_registers -cells -fall_clock [get_clocks $clock]] {
+    lappend falling [sta::sta_to_db_inst $cell]
+  }
+}
+puts [format "  %-10s %6d registers" falling [llength $falling]]
+
 set total [llength $registers]
 set first 0
 for {set chain 0} {$chain < $chains} {incr chain} {
   set length [expr {$total / $chains + ($chain < $total % $chains)}]
   set order  [lrange $registers $first [expr {$first + $length - 1}]]
   incr first $length
+
+  set heads {}
+  set rest  {}
+  foreach inst $order {
+    if {$inst in $falling} {
+      lappend heads $inst
+    } else {
+      lappend rest $inst
+    }
+  }
+  set order [concat $heads $rest]
 
   set last [expr {[llength $order] - 1}]
   while {$last > 0 && [regexp $first_stages [[lindex $order $last] getName]]} {

@@ -38,7 +38,8 @@ routed yet, so the full `signoff run` has not been made.
 | Core aspect | 1.4:1 tall | 1,811.04 x 2,540.16 um (1.403) | `make floorplan` |
 | Placed setup slack, slow corner | no worse than -0.43 ns | -0.14 ns (TNS -0.24 ns) | `make place` |
 | No control output unknown after each reset | pass | pass | `make check-resets` (run C1) |
-| Scan shift through eight chains | pass | fails on chain 7 (1,100 of 1,101 bits) | `make check-scan` (run C1) |
+| Scan shift through eight chains | pass | pass, 8,814 flip-flops in chains of 1,101 and 1,102 | `make check-scan` (run C2) |
+| Scan shift, clock ports offset | pass | fails, no lockup latches yet | `make check-scan-offset` (run C2) |
 | MBIST on the placed netlist | pass on every macro | pass on all ten | `make check-mbist` (run C1) |
 | Global route overflow | none | 31,906 | run G1 |
 | Hold, static IR drop, DRC, LVS | sign-off | not run | open |
@@ -90,10 +91,9 @@ when the content of its inputs changes.
   parasitics, so detailed routing was not started. The unit regions are to
   be widened over the empty band first.
 - The `clk` tree has 1.04 ns of skew from the line-buffer branches (run G1).
-- Scan stitching puts the TAP's falling-edge `tdo` flip-flop in mid-chain 7,
-  which loses one bit in shift. Chains also cross clock domains without
-  lockup latches, which the specification (section 6.1) asks for. Both stand
-  in `signoff/pending`.
+- Scan chains cross clock domains without lockup latches, which the
+  specification (section 6.1) asks for, so the shift fails with offset clock
+  ports. It stands in `signoff/pending`.
 - The size is 50,165 cells against the planned 32,000, with every allowed
   value of `WHITE_DIRECTIONS` above the plan (section 7 of the specification).
 - IR drop and current density are estimated only, from a resistor model.
