@@ -121,18 +121,26 @@ run, which needs a routed layout, has not been made.
      - Verdict
      - Figures
    * - lock, design, bench
-     - ``af1116f``
-     - pass, 12 of 12 bench items
+     - ``148b92e``
+     - pass, 14 of 14 bench items, nine runs
      - ``bench_pixels_per_clock`` 2, ``bench_excess_latency_clocks`` 31
    * - mutants
      - ``f419256``
      - pass, 26 of 30 and 19 of 20
-     - five survivors, listed in the bench record
+     - five survivors
+   * - mutants
+     - ``148b92e``
+     - pass
+     - five survivors: the window's shift-gate enable stuck at 1, bit 4 of the knee compare in gain merge, a gradient bit of white reconstruction, and two resets of datapath registers that are always loaded before use
+   * - mutants, bench of ``7509317``
+     - ``7509317``
+     - pass
+     - three survivors; that bench took over 25 minutes to build and was reverted
    * - coverage
      - ``9731a93``
      - pass, 3 of 3 items
      - 17 points uncovered, 12 of them in direction codes that two directions switch off
-   * - early, on P2's global placement
-     - ``1301059``
+   * - early, on the detailed placement
+     - ``148b92e``
      - partial: sdc, constrained and exceptions pass in every mode
      - 75,333 timed endpoints, 13 exceptions

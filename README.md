@@ -19,19 +19,19 @@ file, TAP and MBIST along the south edge).
 
 ## Status
 
-Figures come from the runs listed in `runs/index.rst`. The bench, mutant and
-coverage figures were made on commits `af1116f` to `f419256`, and the
-synthesis, placement and early sign-off figures were reproduced by the CI
-steps on a clean checkout of commit `bb4b631`, whose RTL and bench equal
-those of `f419256`. The design is **not signed off**: no layout has been
-routed yet, so the full `signoff run` has not been made.
+Figures come from the runs listed in `runs/index.rst`. The bench, mutant,
+synthesis, placement and early sign-off figures come from the CI steps on a
+clean checkout of commit `148b92e`, and the coverage figure from commit
+`9731a93`. The design is **not signed
+off**: no layout has been routed yet, so the full `signoff run` has not been
+made.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | 2 pixels a clock | 2.0000 pixels a clock | bench `workload` |
 | Latency beyond four line times | at most 40 clocks, same every frame | 31 clocks, same every frame | bench `workload` |
-| Testbench runs on RTL | all pass | 7 of 7 pass | `signoff --only bench` |
-| Mutants caught | 26 of 30, 14 of 20 in control | passed (5 survivors noted) | `signoff --only mutants` |
+| Testbench runs on RTL | all pass | 9 of 9 pass | `signoff --only bench` |
+| Mutants caught | 26 of 30, 14 of 20 in control | passed, 5 survivors | `signoff --only mutants` |
 | Line and branch coverage | 90% | passed | `signoff --only coverage` |
 | Logic cells | about 32,000 (ceiling 64,000) | 50,165 after synthesis | `make synth` |
 | Core utilization at floorplan | 53% | 53.0% (54.6% placed) | `make place` |
