@@ -22,9 +22,8 @@ file, TAP and MBIST along the south edge).
 Figures come from the runs listed in `runs/index.rst`. The bench, mutant,
 synthesis, placement and early sign-off figures come from the CI steps on a
 clean checkout of commit `148b92e`, and the coverage figure from commit
-`9731a93`. The design is **not signed
-off**: no layout has been routed yet, so the full `signoff run` has not been
-made.
+`9731a93`. The design is **not signed off**: no layout has been routed
+yet, so the full `signoff run` has not been made.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
