@@ -136,6 +136,10 @@ run, which needs a routed layout, has not been made.
      - ``7509317``
      - pass
      - three survivors; that bench took over 25 minutes to build and was reverted
+   * - lock, design, bench, mutants
+     - ``7f87307``
+     - pass, bench 74 s, mutants 211 s
+     - the same tests with a one-minute build; three survivors, none of which can change an output: two resets of registers always loaded before use, and a gradient compared only against the unused directions' all-ones value
    * - coverage
      - ``9731a93``
      - pass, 3 of 3 items

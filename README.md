@@ -19,9 +19,10 @@ file, TAP and MBIST along the south edge).
 
 ## Status
 
-Figures come from the runs listed in `runs/index.rst`. The bench, mutant,
-synthesis, placement and early sign-off figures come from the CI steps on a
-clean checkout of commit `148b92e`, and the coverage figure from commit
+Figures come from the runs listed in `runs/index.rst`. The bench and mutant
+figures come from the CI steps on a clean checkout of commit `7f87307`, the
+synthesis, placement and early sign-off figures from a clean checkout of
+commit `148b92e` (same RTL and flow), and the coverage figure from commit
 `9731a93`. The design is **not signed off**: no layout has been routed
 yet, so the full `signoff run` has not been made.
 
@@ -30,7 +31,7 @@ yet, so the full `signoff run` has not been made.
 | Throughput | 2 pixels a clock | 2.0000 pixels a clock | bench `workload` |
 | Latency beyond four line times | at most 40 clocks, same every frame | 31 clocks, same every frame | bench `workload` |
 | Testbench runs on RTL | all pass | 9 of 9 pass | `signoff --only bench` |
-| Mutants caught | 26 of 30, 14 of 20 in control | passed, 5 survivors | `signoff --only mutants` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30 and passed in control, 3 survivors | `signoff --only mutants` |
 | Line and branch coverage | 90% | passed | `signoff --only coverage` |
 | Logic cells | about 32,000 (ceiling 64,000) | 50,165 after synthesis | `make synth` |
 | Core utilization at floorplan | 53% | 53.0% (54.6% placed) | `make place` |
