@@ -29,31 +29,56 @@ if ! make gds; then
   exit 1
 fi
 
+# The sign-off command and the own checks run side by side: in run F4 the
+# command spent its last 44 minutes on DRC alone, and the own checks, run
+# after it, took about an hour more. Each own check runs in turn in the
+# background and writes its verdict to a file of its own.
+own_dir=build/ownchecks
+mkdir -p build/signoff "$own_dir"
+rm -f "$own_dir/verdicts"
+
+own_checks() {
+  check "reset X"                  make check-resets
+  check "reset X, damaged RTL"     make check-resets-fault
+  check "scan shift"               make check-scan SCAN_ODB=$final_odb
+  check "scan shift, offset clocks" make check-scan-offset SCAN_ODB=$final_odb
+  check "scan shift, reverse offsets" make check-scan-offset-reverse SCAN_ODB=$final_odb
+  check "scan shift, stated reverse skew" make check-scan-offset-stated-reverse SCAN_ODB=$final_odb
+  check "scan shift, cut chain"    make check-scan-fault SCAN_ODB=$final_odb
+  check "scan shift, enable dropped" make check-scan-enable-fault SCAN_ODB=$final_odb
+  check "netlist MBIST"            make check-mbist SCAN_ODB=$final_odb
+  check "netlist MBIST, faults"    make check-mbist-fault SCAN_ODB=$final_odb
+  check "clock report"             make clock-report CLOCK_ODB=$final_odb
+  check "peak power"               make peak-power
+  check "peak power, damaged copy" make peak-power-fault
+  check "IR drop and density"      make ir-check
+  check "IR drop and density, MBIST" env IR_CASE=mbist IR_DIR=build/power/ir_mbist make ir-check
+  check "IR drop, missing tap"     make ir-check-fault
+  check "hand-off views"           make views
+  check "hand-off views, damaged"  make views-fault
+  printf '%s\n' "${verdicts[@]}" > "$own_dir/verdicts"
+}
+
+own_checks > "$own_dir/own_checks.log" 2>&1 &
+own_pid=$!
+
 # Sign-off command
-mkdir -p build/signoff
 signoff run signoff/meadowfoam.toml --out build/signoff/meadowfoam --record 2>&1 | tee build/signoff/meadowfoam.log
 status=${PIPESTATUS[0]}
 verdict=$(grep "^SIGNOFF " build/signoff/meadowfoam.log | tail -n 1)
 
-# Own checks on the final database
-check "reset X"                  make check-resets
-check "reset X, damaged RTL"     make check-resets-fault
-check "scan shift"               make check-scan SCAN_ODB=$final_odb
-check "scan shift, offset clocks" make check-scan-offset SCAN_ODB=$final_odb
-check "scan shift, reverse offsets" make check-scan-offset-reverse SCAN_ODB=$final_odb
-check "scan shift, stated reverse skew" make check-scan-offset-stated-reverse SCAN_ODB=$final_odb
-check "scan shift, cut chain"    make check-scan-fault SCAN_ODB=$final_odb
-check "scan shift, enable dropped" make check-scan-enable-fault SCAN_ODB=$final_odb
-check "netlist MBIST"            make check-mbist SCAN_ODB=$final_odb
-check "netlist MBIST, faults"    make check-mbist-fault SCAN_ODB=$final_odb
-check "clock report"             make clock-report CLOCK_ODB=$final_odb
-check "peak power"               make peak-power
-check "peak power, damaged copy" make peak-power-fault
-check "IR drop and density"      make ir-check
-check "IR drop and density, MBIST" env IR_CASE=mbist IR_DIR=build/power/ir_mbist make ir-check
-check "IR drop, missing tap"     make ir-check-fault
-check "hand-off views"           make views
-check "hand-off views, damaged"  make views-fault
+wait "$own_pid"
+cat "$own_dir/own_checks.log"
+
+# A missing verdict file means the own checks died before their end, which
+# counts as a failure of every one of them.
+if [ ! -s "$own_dir/verdicts" ]; then
+  echo "signoff.sh: the own checks wrote no verdicts"
+  failed=1
+else
+  mapfile -t verdicts < "$own_dir/verdicts"
+  failed=$(grep -c "^FAIL" "$own_dir/verdicts")
+fi
 
 echo "signoff.sh: sign-off command: ${verdict:-no verdict} (exit status $status)"
 for line in "${verdicts[@]}"; do

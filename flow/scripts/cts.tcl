@@ -215,6 +215,14 @@ proc report_slack {} {
 # Liberty's fanout limit of 8 binds the tree too, so leaf clusters hold eight
 # sinks at most. At 100 um between buffers the trunks took a repeater every
 # 100 um and the clk tree 0.35 ns more insertion delay.
+#
+# Without a leaf buffer named, all 1,175 leaves were sg13g2_buf_16 driving 20
+# to 40 fF (run G8), and the densest Metal1 supply segment of run F4 lay
+# beside one. With sg13g2_buf_8 leaves (trial L8) the tree's estimated power
+# at the slow corner fell from 32.1 to 24.0 mW, the worst register clock slew
+# at the typical corner was 109 ps (limit 150) and setup after global routing
+# -0.754 ns against -0.710. sg13g2_buf_4 leaves (trial L4) saved 12.2 mW but
+# reached 150.2 ps of clock slew.
 repair_clock_inverters
 clock_tree_synthesis \
   -sink_clustering_enable \
@@ -223,6 +231,7 @@ clock_tree_synthesis \
   -distance_between_buffers     200 \
   -root_buf                     sg13g2_buf_16 \
   -buf_list                     {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -sink_clustering_buffer       sg13g2_buf_8 \
   -repair_clock_nets \
   -apply_ndr                    none
 

@@ -99,10 +99,24 @@ global_route -start_incremental -allow_congestion
 
 # Nets that a repair adds have no extracted parasitics and count as bare pins
 # (EST-0027) until they are routed; the stage's second extraction at the end
-# judges them. Setup is repaired by sizing alone, so that the nets of the
-# failing paths keep the routes that the extraction measured.
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.03 -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
+# judges them. Estimates of placement or global routing cannot stand in for
+# them: the resizer refuses to mix them with extracted parasitics (EST-0104),
+# and the placement estimate read setup +0.028 ns where the extraction reads
+# -0.217 ns on the same database (trial E8).
+#
+# Run F4 found 64 of the stage's repeaters to be sg13g2_buf_1, sized for no
+# wire: wire9418 drove 364.7 fF (limit 300) and three more drove macro data
+# inputs at up to 0.653 ns of slew (limit 0.595). Repeaters of this stage are
+# therefore at least sg13g2_buf_2, and the margins allow for the routed wire
+# that the resizer does not see.
+set_dont_use sg13g2_buf_1
+repair_design -slew_margin 20 -cap_margin 20
+
+# Run F4's worst func path ended in an sg13g2_xnor2_1, which has no larger
+# size, driving 55 fF to its flip-flop, so sizing alone left it at -0.217 ns:
+# setup repair may now also buffer and swap pins.
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_gate_cloning -skip_buffer_removal
+unset_dont_use sg13g2_buf_1
 repair_timing -hold -hold_margin 0.04 -skip_buffer_removal -skip_pin_swap
 
 # In shift mode the reset ports are timed against the register mean, and
@@ -193,8 +207,9 @@ detailed_route \
 
 # The detailed route stage leaves the antenna repair to this stage. Each
 # round adds diodes beside the gates of the nets over the ratio and routes
-# them in.
-for {set round 1} {$round <= 4 && [check_antennas]} {incr round} {
+# them in. Run E6 went from 91 nets to 13, 4, 2 and 1 in four rounds, so up
+# to six are allowed; a round with nothing left is not run.
+for {set round 1} {$round <= 6 && [check_antennas]} {incr round} {
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
   detailed_route \
     -output_drc $build_dir/5_3_eco_drc.rpt \
