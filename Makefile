@@ -319,6 +319,24 @@ check-mbist-fault:
 POWER_ODB ?= build/final/meadowfoam.odb
 POWER_DIR := build/power
 
+# The kit's antenna deck with no diode counted through upper metal, on the
+# final GDS; it takes about 35 minutes. The fault variant runs it on a copy
+# without the antenna diodes, which must fail on at least one gate.
+ANTENNA_GDS ?= $(FINAL_DIR)/meadowfoam.gds
+ANTENNA_DIR := $(OWN_DIR)/antenna_strict
+
+.PHONY: check-antenna-strict check-antenna-strict-fault
+
+check-antenna-strict:
+	$(PYTHON_EXE) scripts/antenna_strict.py $(ANTENNA_GDS) $(ANTENNA_DIR)
+
+check-antenna-strict-fault:
+	@mkdir -p $(ANTENNA_DIR)/fault
+	$(PYTHON_EXE) scripts/antenna_strict.py --strip-diodes $(ANTENNA_GDS) $(ANTENNA_DIR)/fault/no_diodes.gds
+	! $(PYTHON_EXE) scripts/antenna_strict.py $(ANTENNA_DIR)/fault/no_diodes.gds $(ANTENNA_DIR)/fault > $(ANTENNA_DIR)/fault/check.log 2>&1
+	grep -E "^antenna_strict: 13 ratio rules read, [1-9][0-9]* gates over a limit$$" $(ANTENNA_DIR)/fault/check.log
+	grep -x "antenna_strict: FAIL" $(ANTENNA_DIR)/fault/check.log
+
 .PHONY: power-activity peak-power ir-check peak-power-fault ir-check-fault
 
 power-activity: $(POWER_ODB)

@@ -56,6 +56,8 @@ own_checks() {
   check "IR drop, missing tap"     make ir-check-fault
   check "hand-off views"           make views
   check "hand-off views, damaged"  make views-fault
+  check "antenna, strict deck"     make check-antenna-strict
+  check "antenna, strict deck, no diodes" make check-antenna-strict-fault
   printf '%s\n' "${verdicts[@]}" > "$own_dir/verdicts"
 }
 

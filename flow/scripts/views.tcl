@@ -5,7 +5,7 @@
 
 set odb_file  [expr {[info exists env(VIEWS_ODB)] ? $env(VIEWS_ODB) : "build/final/meadowfoam.odb"}]
 set views_dir [expr {[info exists env(VIEWS_DIR)] ? $env(VIEWS_DIR) : "build/views"}]
-set corners   {slow fast}
+set corners   {slow typ fast}
 
 set views {meadowfoam.v meadowfoam_pg.v meadowfoam.lef meadowfoam.sdc}
 foreach corner $corners {
@@ -240,8 +240,9 @@ timed extraction {
 
 # The rules hold one nominal model. The slow corner takes maximum RC and the
 # fast one minimum RC, so their capacitance is scaled by 1.12 and 0.88, the
-# spread that sign-off timing gives these rules.
-set capacitance_scale {slow 1.12 fast 0.88}
+# spread that sign-off timing gives these rules; the typical corner takes the
+# nominal model as it is.
+set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
 
 timed spef {
   foreach corner $corners {
@@ -259,9 +260,10 @@ timed spef {
 # -----------------------------------------------------------------------------
 
 # The port budgets take their reference register from the propagated clock
-# arrival, so the parasitics are read and the clocks propagated first.
+# arrival, so the parasitics of the session's two corners are read and the
+# clocks propagated first.
 timed sdc {
-  foreach corner $corners {
+  foreach corner {slow fast} {
     read_spef -corner $corner $views_dir/meadowfoam_$corner.spef
   }
   read_sdc constraints/clocks_func.sdc
