@@ -57,6 +57,9 @@ def strict_deck(deck_dir):
 def run_deck(gds, out_dir):
     deck_dir = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.tech",
                             "klayout", "tech", "drc", "rule_decks")
+    # KLayout takes a relative report path from the deck's folder.
+    out_dir = os.path.abspath(out_dir)
+    gds = os.path.abspath(gds)
     os.makedirs(out_dir, exist_ok=True)
     deck = os.path.join(out_dir, "antenna_strict.drc")
     report = os.path.join(out_dir, "antenna_strict.lyrdb")
