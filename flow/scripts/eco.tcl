@@ -16,9 +16,6 @@
 
 source flow/scripts/load.tcl
 read_db $build_dir/5_2_route.odb
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 
@@ -75,7 +72,52 @@ proc inst_places {} {
   return $places
 }
 
+# -----------------------------------------------------------------------------
+# Port budgets as the sign-off command takes them
+# -----------------------------------------------------------------------------
+
+# With both corners loaded, the port budgets count from a register that is
+# near the mean at both corners, and in run E9 it was clocked 0.20 ns before
+# the slow corner's mean: the stage saw m_axis_tready at +0.087 ns, and the
+# sign-off command, one corner at a time, at -0.137 ns (run F5). Each corner
+# is resolved in a session of its own (port_budgets.tcl); the setup budgets
+# (-max) are taken from the slow corner and the hold budgets (-min) from the
+# fast one, everything else from the slow corner.
+proc port_budgets {name odb} {
+  global build_dir
+  foreach corner {slow fast} {
+    exec env PB_ODB=$odb PB_CORNER=$corner PB_SPEF=$build_dir/${name}_$corner.spef \
+      PB_SDC=$build_dir/${name}_$corner.sdc \
+      openroad -no_init -no_splash -threads 8 -exit flow/scripts/port_budgets.tcl \
+      > $build_dir/logs/${name}_budgets_$corner.log 2>@1
+  }
+  set min_delay {^set_(input|output)_delay .* -min }
+  set lines {}
+  foreach {corner keep} {slow 0 fast 1} {
+    set channel [open $build_dir/${name}_$corner.sdc]
+    foreach line [split [read $channel] \n] {
+      if {[regexp -- $min_delay $line] == $keep} {
+        lappend lines $line
+      }
+    }
+    close $channel
+  }
+  set count [llength [lsearch -all -regexp $lines $min_delay]]
+  if {$count == 0} {
+    error "no hold budget of a port in $build_dir/${name}_fast.sdc"
+  }
+  set channel [open $build_dir/${name}.sdc w]
+  puts $channel [join $lines \n]
+  close $channel
+  puts "Port budgets: [llength $lines] lines, $count hold budgets from the fast corner"
+  return $build_dir/${name}.sdc
+}
+
 extract_corners 5_3_before $build_dir/5_2_route.odb
+set flow_sdc [list [port_budgets 5_3_before $build_dir/5_2_route.odb]]
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
 
 puts "Routed database before repair"
 report_slack
@@ -115,7 +157,15 @@ repair_design -slew_margin 20 -cap_margin 20
 # Run F4's worst func path ended in an sg13g2_xnor2_1, which has no larger
 # size, driving 55 fF to its flip-flop, so sizing alone left it at -0.217 ns:
 # setup repair may now also buffer and swap pins.
+#
+# Setup is repaired with both scan controls held low, as the sign-off
+# command times func and bist: left free, the scan enable and the reset
+# bypass of scan_mode read -0.32 and -0.15 ns on run E9 with the budgets
+# above, on paths that no sign-off mode times.
+set scan_controls [get_ports {scan_mode scan_enable}]
+set_case_analysis 0 $scan_controls
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_gate_cloning -skip_buffer_removal
+unset_case_analysis $scan_controls
 unset_dont_use sg13g2_buf_1
 repair_timing -hold -hold_margin 0.04 -skip_buffer_removal -skip_pin_swap
 
