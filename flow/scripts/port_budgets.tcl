@@ -14,15 +14,7 @@
 #   PB_ODB, PB_CORNER (slow or fast), PB_SPEF, PB_SDC
 
 set corner $env(PB_CORNER)
-set platform_dir $env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram_dir     $env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set sram         RM_IHPSG13_1P_512x64_c2_bm_bist
-set libraries [dict create \
-  slow [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib $sram_dir/lib/${sram}_slow_1p08V_125C.lib] \
-  fast [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $sram_dir/lib/${sram}_fast_1p32V_m55C.lib]]
-foreach file [dict get $libraries $corner] {
-  read_liberty $file
-}
+source flow/scripts/corner_liberty.tcl
 
 read_db $env(PB_ODB)
 read_spef $env(PB_SPEF)
