@@ -243,24 +243,25 @@ and, for power, on the planned logic load. The signed-off views replace them.
 ===============================
 
 Table 7 gives what the project's own checks measured on the latest routed
-block (run F4: run G8 with its ECO stage, commit ``0adc225``). That layout
-is not signed off; the README lists what stays open.
+block (run R1: ``make signoff`` from a clean checkout of commit
+``ab190f4``). That layout is not signed off; the README lists what stays
+open.
 
-.. table:: Table 7. Measured figures, run F4
+.. table:: Table 7. Measured figures, run R1
 
    ==============================================  ===================================================================
    Figure                                          Value
    ==============================================  ===================================================================
-   Peak power, typical corner, workload            207.07 mW (clock tree 39.69 mW, macros 88.00 mW)
-   Peak power, typical corner, MBIST on all ten    152.88 mW (clock tree 32.53 mW, macros 86.18 mW)
-   Static drop at 1.25 times the workload peak     11.23 mV on VDD, 12.50 mV on VSS, the five taps a rail as sources
-   Static drop at 1.25 times the MBIST peak        7.09 mV on VDD, 7.90 mV on VSS
-   Largest current in one grid segment             32.3 mA on VDD and 37.2 mA on VSS at 1.25 times the workload peak
-   ``clk`` insertion delay, slow corner            3.340 ns mean over 8,501 registers, 0.776 ns between earliest and latest
-   ``axil_aclk`` insertion delay, slow corner      3.462 ns mean over 202 registers, 0.021 ns spread
-   ``tck`` insertion delay, slow corner            0.600 ns mean over 113 registers, 0.042 ns spread
+   Peak power, typical corner, workload            195.03 mW (clock tree 27.73 mW, macros 88.00 mW)
+   Peak power, typical corner, MBIST on all ten    143.34 mW (clock tree 23.00 mW, macros 86.18 mW)
+   Static drop at 1.25 times the workload peak     10.23 mV on VDD, 11.40 mV on VSS, the five taps a rail as sources
+   Static drop at 1.25 times the MBIST peak        6.21 mV on VDD, 6.97 mV on VSS
+   Largest current in one grid segment             30.4 mA on VDD and 35.1 mA on VSS at 1.25 times the workload peak
+   ``clk`` insertion delay, slow corner            3.332 ns mean over 8,501 registers, 0.466 ns between earliest and latest
+   ``axil_aclk`` insertion delay, slow corner      3.442 ns mean over 202 registers, 0.023 ns spread
+   ``tck`` insertion delay, slow corner            0.600 ns mean over 113 registers, 0.041 ns spread
    ==============================================  ===================================================================
 
-The ``clk`` and ``axil_aclk`` register means differ by 0.12 ns at the slow
+The ``clk`` and ``axil_aclk`` register means differ by 0.11 ns at the slow
 corner, the imbalance that the block's two trees leave between the pins
 (section 2).

@@ -874,26 +874,25 @@ the Metal1 limit. Read as a current per square micron of cut, as LEF defines
 cut and 0.173 mA for a TopVia1 cut, and the currents above still pass.
 
 Table 20 gives the worst drop and the highest current density by layer that
-the project's IR check measured on the latest routed block (run F4), at
+the project's IR check measured on the latest routed block (run R1), at
 1.25 times each peak case, with the five taps a rail as the only sources
 and the technology LEF's resistances. The density is the share of the 70%
-bar's DC limit. One Metal1 rail segment beside a single cell misses the bar
-in the workload case, and in the MBIST case one connection of 0.014 mA
-inside a cell matches no grid via, so the check fails on both; the drop
-passes in both.
+bar's DC limit. Every wire and via meets the bar in both cases; in the
+MBIST case one connection of 0.010 mA inside a cell matches no grid via, so
+the check fails on that case. The drop passes in both.
 
-.. table:: Table 20. Drop and highest current density at 1.25 times peak, run F4
+.. table:: Table 20. Drop and highest current density at 1.25 times peak, run R1
 
    ==========  ==================  ==================  ==================  ==================
    Quantity    Workload, VDD       Workload, VSS       MBIST, VDD          MBIST, VSS
    ==========  ==================  ==================  ==================  ==================
-   Drop        11.23 mV            12.50 mV            7.09 mV             7.90 mV
-   Metal1      80.2% (fails)       69.7%               44.7%               39.2%
-   Via1-Via3   5.2%                4.2%                3.1%                2.4%
-   Via4        9.7%                16.7%               7.2%                12.3%
-   Metal5      20.9%               26.4%               13.4%               19.5%
-   TopVia1     6.7%                10.0%               4.9%                7.4%
-   TopMetal1   10.8%               12.4%               7.9%                9.2%
+   Drop        10.23 mV            11.40 mV            6.21 mV             6.97 mV
+   Metal1      67.2%               55.9%               36.2%               26.8%
+   Via1-Via3   4.6%                3.7%                2.6%                2.3%
+   Via4        9.2%                15.7%               6.8%                11.6%
+   Metal5      19.0%               24.8%               12.6%               18.3%
+   TopVia1     6.3%                9.4%                4.6%                6.9%
+   TopMetal1   10.1%               11.7%               7.4%                8.6%
    ==========  ==================  ==================  ==================  ==================
 
 9 Risks

@@ -15,10 +15,13 @@ made. Setup slack is at the slow corner (1.08 V, 125 C), with ideal clocks
 and parasitics estimated from placement up to run P3, and with the built
 clock trees and global-route parasitics from run G1 on. Hold is at the fast
 corner from run G1 on. Overflow and DRC are blank until a run reaches global
-and detailed routing. The sign-off runs (F1 to F4) give the sign-off
+and detailed routing. The sign-off runs (F1 to F6 and R1) give the sign-off
 command's worst figures over its modes; runs G7, G8 and E1 to E5 the flow's
 own timing on extracted parasitics with both scan controls free; run E6 the
-flow's extraction timed with the sign-off command's functional constraints.
+flow's extraction timed with the sign-off command's functional constraints;
+runs E9 and E10 the ECO stage's own view after its second extraction (E10
+with the port budgets resolved one corner at a time). Trials E8, L4 and L8
+give the stage's view before repair and the global-route stage's view.
 
 .. list-table:: Table 1. Runs
    :header-rows: 1
@@ -284,6 +287,86 @@ flow's extraction timed with the sign-off command's functional constraints.
      - clean
      - 57%
      - Repair Pass
+   * - E8
+     - ``e9683cf``
+     - parasitics of new nets in the ECO stage, four probes on run G8's routed database, trial
+     - -0.22
+     - -4.66
+     -
+     -
+     -
+     -
+     - Release Pass
+   * - L4
+     - ``e9683cf`` with ``sg13g2_buf_4`` leaves
+     - clock trees and global route on run G8's placement, trial
+     - -0.79
+     - -16.9
+     - -0.11
+     - 0
+     -
+     - 56%
+     - Release Pass
+   * - L8
+     - ``e9683cf`` with ``sg13g2_buf_8`` leaves
+     - clock trees and global route on run G8's placement, trial (the tree of ``ab190f4``)
+     - -0.75
+     - -15.4
+     - -0.13
+     - 0
+     -
+     - 56%
+     - Release Pass
+   * - E9
+     - ``ab190f4``
+     - ECO stage on run G8's routed database, preview
+     - -0.12
+     - -1.57
+     - +0.005
+     - 0
+     - 0 router violations, 0 antenna nets
+     - 57%
+     - Release Pass
+   * - F5
+     - ``ab190f4``
+     - sign-off command on run E9's GDS, ``--only antenna,electrical,slack,clocks,routing``
+     - -0.14
+     - -0.88
+     - met
+     -
+     -
+     - 57%
+     - Release Pass
+   * - R1
+     - ``ab190f4``
+     - ``make signoff`` from a clean clone, empty build folder: GDS, whole sign-off with ``--record``, own checks beside it
+     - -0.41
+     - -5.47
+     - -0.038
+     - 0
+     - clean
+     - 56%
+     - Release Pass
+   * - E10
+     - ``c614c27``
+     - ECO stage on run R1's routed database, port budgets one corner at a time
+     - -0.41
+     - -11.7
+     - -0.070
+     - 0
+     - 0 router violations, 0 antenna nets
+     - 56%
+     - Release Pass
+   * - F6
+     - ``c614c27``
+     - sign-off command on run E10's GDS, ``--only antenna,electrical,slack,clocks,routing``
+     - -0.41
+     - -5.35
+     - -0.11
+     -
+     -
+     - 56%
+     - Release Pass
    * - P4
      - after ``6aadc0a``
      - detailed placement, CI steps side by side
@@ -374,3 +457,15 @@ verdicts.
      - ``0adc225``
      - SIGNOFF OPEN, 26 checks pass
      - antenna (1 net), slack (setup -0.217 ns func, -0.114 ns bist) and electrical (7 slew, 14 capacitance, 1 fanout pins) open; DRC, LVS, routing and clocks pass
+   * - antenna, electrical, slack, clocks, routing on run E9 (run F5)
+     - ``ab190f4``
+     - no sign-off (``--only``); antenna fails only on its stale pending row
+     - setup -0.137 ns func (13 endpoints, all from ``m_axis_tready``), -0.124 ns bist; 2 slew, 4 capacitance, 1 fanout pins
+   * - every check, from a clean clone (run R1, ``make signoff``)
+     - ``ab190f4``
+     - SIGNOFF FAIL, 25 checks pass
+     - antenna fails only on its stale pending row; slack (setup -0.406 ns func, hold -0.038 ns func and bist) and electrical (1 slew, 6 capacitance, 1 fanout pins) open; DRC, LVS, routing and clocks pass
+   * - antenna, electrical, slack, clocks, routing on run E10 (run F6)
+     - ``c614c27``
+     - no sign-off (``--only``); antenna, clocks and routing pass
+     - setup -0.411 ns func (35 endpoints), hold -0.114 ns func; 1 slew, 7 capacitance, 1 fanout pins
