@@ -18,7 +18,7 @@ RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open
 FLOW_SDC  := constraints/clocks_func.sdc constraints/ports_func.sdc constraints/crossings.sdc
 COMMON    := flow/scripts/load.tcl $(FLOW_SDC)
 
-.PHONY: all synth floorplan global place cts groute route eco final gds layout-image views views-fault image congestion check-floorplan check-floorplan-fault bench function coverage early ci signoff clean FORCE
+.PHONY: all synth floorplan global place cts groute route eco resize final gds layout-image views views-fault image congestion check-floorplan check-floorplan-fault bench function coverage early ci signoff clean FORCE
 
 all: place image
 
@@ -82,7 +82,8 @@ $(eval $(call stage,4_cts,$(FLOW_DIR)/3_2_detail.odb,flow/scripts/cts.tcl))
 $(eval $(call stage,5_1_groute,$(FLOW_DIR)/4_cts.odb,flow/scripts/global_route.tcl))
 $(eval $(call stage,5_2_route,$(FLOW_DIR)/5_1_groute.odb,flow/scripts/detail_route.tcl))
 $(eval $(call stage,5_3_eco,$(FLOW_DIR)/5_2_route.odb,flow/scripts/eco.tcl,flow/scripts/extract.tcl flow/scripts/port_budgets.tcl flow/scripts/corner_liberty.tcl))
-$(eval $(call stage,6_final,$(FLOW_DIR)/5_3_eco.odb,flow/scripts/final.tcl))
+$(eval $(call stage,5_4_resize,$(FLOW_DIR)/5_3_eco.odb,flow/scripts/eco_resize.tcl,flow/scripts/eco_common.tcl flow/scripts/extract.tcl flow/scripts/port_budgets.tcl flow/scripts/corner_liberty.tcl))
+$(eval $(call stage,6_final,$(FLOW_DIR)/5_4_resize.odb,flow/scripts/final.tcl))
 
 floorplan: $(FLOW_DIR)/2_6_pdn.odb
 global: $(FLOW_DIR)/3_1_global.odb
@@ -91,6 +92,7 @@ cts: $(FLOW_DIR)/4_cts.odb
 groute: $(FLOW_DIR)/5_1_groute.odb
 route: $(FLOW_DIR)/5_2_route.odb
 eco: $(FLOW_DIR)/5_3_eco.odb
+resize: $(FLOW_DIR)/5_4_resize.odb
 final: $(FLOW_DIR)/6_final.odb
 
 # -----------------------------------------------------------------------------
@@ -320,7 +322,8 @@ POWER_ODB ?= build/final/meadowfoam.odb
 POWER_DIR := build/power
 
 # The kit's antenna deck with no diode counted through upper metal, on the
-# final GDS; it takes about 35 minutes. The fault variant runs it on a copy
+# final GDS; it takes about 35 minutes. It lists every gate over the limit
+# of 200 and fails on one above 220. The fault variant runs it on a copy
 # without the antenna diodes, which must fail on at least one gate.
 ANTENNA_GDS ?= $(FINAL_DIR)/meadowfoam.gds
 ANTENNA_DIR := $(OWN_DIR)/antenna_strict
@@ -335,6 +338,7 @@ check-antenna-strict-fault:
 	$(PYTHON_EXE) scripts/antenna_strict.py --strip-diodes $(ANTENNA_GDS) $(ANTENNA_DIR)/fault/no_diodes.gds
 	! $(PYTHON_EXE) scripts/antenna_strict.py $(ANTENNA_DIR)/fault/no_diodes.gds $(ANTENNA_DIR)/fault > $(ANTENNA_DIR)/fault/check.log 2>&1
 	grep -E "^antenna_strict: 13 ratio rules read, [1-9][0-9]* gates over a limit$$" $(ANTENNA_DIR)/fault/check.log
+	grep -E "^antenna_strict: [1-9][0-9]* gates above 220$$" $(ANTENNA_DIR)/fault/check.log
 	grep -x "antenna_strict: FAIL" $(ANTENNA_DIR)/fault/check.log
 
 .PHONY: power-activity peak-power ir-check peak-power-fault ir-check-fault

@@ -288,21 +288,33 @@ proc wire_width {layer x y horizontal} {
 
 # The via holding the point, or failing that the nearest within 5 um
 proc find_via {bottom top x y} {
-  global bucket vias
-  set key "$bottom,$top,[expr {int(floor($x / $bucket))}],[expr {int(floor($y / $bucket))}]"
-  if {![info exists vias($key)]} {
-    return ""
-  }
+  global vias
+  # psm may place the node of a pin's connection up to a few microns from
+  # the via (run R1: 0.44 um below the rail's via, across a bucket edge), so
+  # every bucket within the search distance is read.
+  set search   5.0
   set best     ""
-  set distance 5.0
-  foreach via $vias($key) {
-    lassign $via x0 y0 x1 y1
-    set dx [expr {max(0.0, max($x0 - $x, $x - $x1))}]
-    set dy [expr {max(0.0, max($y0 - $y, $y - $y1))}]
-    set gap [expr {hypot($dx, $dy)}]
-    if {$gap <= $distance} {
-      set best     $via
-      set distance $gap
+  set distance $search
+  set seen     {}
+  foreach bucket_key [bucket_keys [expr {$x - $search}] [expr {$y - $search}] \
+                        [expr {$x + $search}] [expr {$y + $search}]] {
+    set key "$bottom,$top,$bucket_key"
+    if {![info exists vias($key)]} {
+      continue
+    }
+    foreach via $vias($key) {
+      if {[dict exists $seen [lindex $via 5]]} {
+        continue
+      }
+      dict set seen [lindex $via 5] 1
+      lassign $via x0 y0 x1 y1
+      set dx [expr {max(0.0, max($x0 - $x, $x - $x1))}]
+      set dy [expr {max(0.0, max($y0 - $y, $y - $y1))}]
+      set gap [expr {hypot($dx, $dy)}]
+      if {$gap <= $distance} {
+        set best     $via
+        set distance $gap
+      }
     }
   }
   return $best
