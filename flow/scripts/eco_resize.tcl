@@ -15,7 +15,8 @@
 # - design rules by sizing the driver up; only a driver that has no larger
 #   size (an SRAM output) gets a buffer, and a net over the fanout limit is
 #   split, each with an sg13g2_buf_8 placed at its loads;
-# - setup by sizing and pin swaps only;
+# - setup by sizing and pin swaps, and a buffer beside each driver on a
+#   near-critical path that has no larger size and drives a long wire;
 # - hold as in the ECO stage.
 # Trial E11 ran the ECO stage's own repairs here instead: design repair
 # added 43 buffers, sized again for no wire, and setup fell to -1.10 ns in
@@ -111,9 +112,9 @@ proc far_loads {driver} {
   return [lmap entry [lsort -decreasing -integer -index 0 $loads] {lindex $entry 1}]
 }
 
-# A buffer ahead of the given loads, at their centre or, given a driver,
-# beside the driver's pin
-proc buffer_loads {iterms name {driver ""}} {
+# A buffer (sg13g2_buf_8 unless named) ahead of the given loads, at their
+# centre or, given a driver, beside the driver's pin
+proc buffer_loads {iterms name {driver ""} {cell sg13g2_buf_8}} {
   set pins {}
   set sx 0
   set sy 0
@@ -132,7 +133,7 @@ proc buffer_loads {iterms name {driver ""}} {
     set y   [expr {([$box yMin] + [$box yMax]) / 2}]
   }
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
+  insert_buffer -buffer_cell $cell -load_pins $pins \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
     -buffer_name $name -net_name ${name}_net
 }
@@ -203,12 +204,64 @@ puts "Design rules: $resized cells sized up, $buffered buffers added"
 
 # Setup by sizing and pin swaps, with both scan controls held low as the
 # sign-off command times func and bist; then hold.
+#
+# Trial E12 repaired to +0.069 ns in this view, and the routed result read
+# -0.124 ns at u_white_recon/gradient_1[16]: the nets of the resized and
+# swapped cells are routed again, and that path lost 0.065 ns on them. The
+# margin is therefore 0.2 ns.
 set scan_controls [get_ports {scan_mode scan_enable}]
 set_case_analysis 0 $scan_controls
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 \
+repair_timing -setup -setup_margin 0.2 -repair_tns 100 \
   -skip_buffering -skip_gate_cloning -skip_buffer_removal
 puts "After setup repair, scan controls low"
 report_slack
+
+# The last stage of that path is an sg13g2_xnor2_1, which has no larger
+# size, driving 57 fF to its flip-flop at 0.76 ns of slew, and the slow
+# slew costs the flip-flop 0.52 ns of setup time. On every path still under
+# 0.25 ns, such a driver (no larger size, over 30 fF and 0.4 ns) gets an
+# sg13g2_buf_4 beside its pin ahead of all its loads. The driver then sees
+# a short net, and the buffer the routed wire.
+proc weak_drivers {slack_max} {
+  # with_output_to_variable runs its body in a scope of its own, so the
+  # command is passed with its values in place.
+  with_output_to_variable text [list report_checks -path_delay max -corner slow \
+    -group_path_count 100 -endpoint_path_count 1 -slack_max $slack_max \
+    -fields {fanout cap slew} -digits 4]
+  if {[string first "No paths found" $text] >= 0} {
+    return {}
+  }
+  if {[string first "Startpoint" $text] < 0} {
+    error "report_checks gave neither paths nor 'No paths found': $text"
+  }
+  set found {}
+  foreach line [split $text \n] {
+    if {![regexp {^\s+\d+\s+([0-9.]+)\s+([0-9.]+)\s+[0-9.-]+\s+[0-9.-]+\s+[\^v]\s+(\S+)\s+\((\S+)\)$} \
+          $line -> cap slew pin cell]} {
+      continue
+    }
+    if {$cap > 10.0} {
+      error "capacitance of $pin read as $cap: the report is not in pF"
+    }
+    if {$cap > 0.030 && $slew > 0.4 && [next_size $cell] eq ""} {
+      dict set found $pin $cell
+    }
+  }
+  return $found
+}
+
+set path_buffers 0
+dict for {pin cell} [weak_drivers 0.25] {
+  set driver [sta::sta_to_db_pin [get_pins $pin]]
+  if {[clock_net $driver] || [[[$driver getInst] getMaster] isBlock]} {
+    continue
+  }
+  set loads [far_loads $driver]
+  buffer_loads $loads path_buffer_$path_buffers $driver sg13g2_buf_4
+  puts "Setup: $pin ($cell) drives [llength $loads] loads through path_buffer_$path_buffers"
+  incr path_buffers
+}
+puts "Setup: $path_buffers path buffers"
 unset_case_analysis $scan_controls
 repair_timing -hold -hold_margin 0.04 -skip_buffer_removal -skip_pin_swap
 
