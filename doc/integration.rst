@@ -243,21 +243,22 @@ and, for power, on the planned logic load. The signed-off views replace them.
 ===============================
 
 Table 7 gives what the project's own checks measured on the latest routed
-block (run R1: ``make signoff`` from a clean checkout of commit
-``ab190f4``). That layout is not signed off; the README lists what stays
-open.
+block (run R2: ``make signoff`` at commit ``3d68c14``, in a build folder
+that ``make`` filled from empty at the commits before it, restarting from
+each changed stage). The README gives the sign-off command's verdict on it
+and lists what stays open.
 
-.. table:: Table 7. Measured figures, run R1
+.. table:: Table 7. Measured figures, run R2
 
    ==============================================  ===================================================================
    Figure                                          Value
    ==============================================  ===================================================================
-   Peak power, typical corner, workload            195.03 mW (clock tree 27.73 mW, macros 88.00 mW)
-   Peak power, typical corner, MBIST on all ten    143.34 mW (clock tree 23.00 mW, macros 86.18 mW)
-   Static drop at 1.25 times the workload peak     10.23 mV on VDD, 11.40 mV on VSS, the five taps a rail as sources
-   Static drop at 1.25 times the MBIST peak        6.21 mV on VDD, 6.97 mV on VSS
+   Peak power, typical corner, workload            195.06 mW (clock tree 27.73 mW, macros 88.00 mW)
+   Peak power, typical corner, MBIST on all ten    143.35 mW (clock tree 23.00 mW, macros 86.18 mW)
+   Static drop at 1.25 times the workload peak     10.24 mV on VDD, 11.41 mV on VSS, the five taps a rail as sources
+   Static drop at 1.25 times the MBIST peak        6.21 mV on VDD, 6.96 mV on VSS
    Largest current in one grid segment             30.4 mA on VDD and 35.1 mA on VSS at 1.25 times the workload peak
-   ``clk`` insertion delay, slow corner            3.332 ns mean over 8,501 registers, 0.466 ns between earliest and latest
+   ``clk`` insertion delay, slow corner            3.333 ns mean over 8,501 registers, 0.542 ns between earliest and latest
    ``axil_aclk`` insertion delay, slow corner      3.442 ns mean over 202 registers, 0.023 ns spread
    ``tck`` insertion delay, slow corner            0.600 ns mean over 113 registers, 0.041 ns spread
    ==============================================  ===================================================================

@@ -15,12 +15,15 @@ made. Setup slack is at the slow corner (1.08 V, 125 C), with ideal clocks
 and parasitics estimated from placement up to run P3, and with the built
 clock trees and global-route parasitics from run G1 on. Hold is at the fast
 corner from run G1 on. Overflow and DRC are blank until a run reaches global
-and detailed routing. The sign-off runs (F1 to F6 and R1) give the sign-off
+and detailed routing. The sign-off runs (F1 to F10, R1 and R2) give the sign-off
 command's worst figures over its modes; runs G7, G8 and E1 to E5 the flow's
 own timing on extracted parasitics with both scan controls free; run E6 the
 flow's extraction timed with the sign-off command's functional constraints;
 runs E9 and E10 the ECO stage's own view after its second extraction (E10
-with the port budgets resolved one corner at a time). Trials E8, L4 and L8
+with the port budgets resolved one corner at a time); trials E11 to E14 the
+view of the second repair round (or of stage ``5_5_touch``) after its own
+extraction, with both scan controls free, so that their setup figures
+include shift paths that no sign-off mode times. Trials E8, L4 and L8
 give the stage's view before repair and the global-route stage's view.
 
 .. list-table:: Table 1. Runs
@@ -367,6 +370,86 @@ give the stage's view before repair and the global-route stage's view.
      -
      - 56%
      - Release Pass
+   * - E11
+     - ``7d67b16``
+     - second repair round on run E10's ECO database: the ECO stage's own repairs again (-1.10 ns with both scan controls low)
+     - -2.04
+     - -5,512
+     - +0.008
+     - 0
+     - 0 router violations, 0 antenna nets
+     - 56%
+     - Resize Pass
+   * - E12
+     - ``fd91dd5``
+     - second repair round: design rules by sizing, setup by sizing and pin swaps
+     - -0.14
+     - -5.85
+     - +0.038
+     - 0
+     - 0 router violations, 0 antenna nets
+     - 56%
+     - Resize Pass
+   * - F8
+     - ``fd91dd5``
+     - sign-off command on trial E12's GDS, ``--only antenna,electrical,slack,clocks,routing``
+     - -0.12
+     - -0.12
+     - +0.023
+     - 
+     - 
+     - 56%
+     - Resize Pass
+   * - E13
+     - ``bf1d1c1``
+     - second repair round with a 0.2 ns setup margin and buffers beside weak drivers
+     - -0.16
+     - -6.54
+     - +0.041
+     - 0
+     - 0 router violations, 0 antenna nets
+     - 56%
+     - Resize Pass
+   * - F9
+     - ``bf1d1c1``
+     - sign-off command on trial E13's GDS, ``--only antenna,electrical,slack,clocks,routing``
+     - +0.15
+     - 0
+     - +0.023
+     - 
+     - 
+     - 56%
+     - Resize Pass
+   * - E14
+     - ``3d68c14``
+     - stage ``5_5_touch`` on trial E13's database
+     - -0.16
+     - -6.56
+     - +0.041
+     - 0
+     - 0 router violations, 0 antenna nets
+     - 56%
+     - Resize Pass
+   * - F10
+     - ``3d68c14``
+     - sign-off command on trial E14's GDS, ``--only antenna,electrical,slack``
+     - +0.15
+     - 0
+     - +0.023
+     - 
+     - 
+     - 56%
+     - Resize Pass
+   * - R2
+     - ``3d68c14``
+     - ``make gds`` from an empty build folder (``7d67b16`` through stage ``5_3_eco``, then ``bf1d1c1`` and ``3d68c14`` from the changed stage on), then ``make signoff``
+     - +0.15
+     - 0
+     - +0.023
+     - 0
+     - clean; 0 router violations, 0 antenna nets
+     - 56%
+     - Resize Pass
    * - P4
      - after ``6aadc0a``
      - detailed placement, CI steps side by side
@@ -469,3 +552,19 @@ verdicts.
      - ``c614c27``
      - no sign-off (``--only``); antenna, clocks and routing pass
      - setup -0.411 ns func (35 endpoints), hold -0.114 ns func; 1 slew, 7 capacitance, 1 fanout pins
+   * - antenna, electrical, slack, clocks, routing on trial E12 (run F8)
+     - ``fd91dd5``
+     - no sign-off (``--only``); antenna, clocks and routing pass, electrical fails only on its stale pending row
+     - setup -0.124 ns func on 1 endpoint (``u_white_recon/gradient_1[16]``); hold met in every mode and corner; no slew, capacitance or fanout pin over
+   * - antenna, electrical, slack, clocks, routing on trial E13 (run F9)
+     - ``bf1d1c1``
+     - no sign-off (``--only``); slack fails only on its stale pending row
+     - setup +0.153 ns func, hold +0.023 ns fast; 1 capacitance pin over (``captured[61]`` of ``u_merged_linebuf/u_lower_even``, 301.5 fF, limit 300)
+   * - antenna, electrical, slack on trial E14 (run F10)
+     - ``3d68c14``
+     - no sign-off (``--only``); all three pass
+     - setup +0.153 ns func, +0.165 ns bist; hold +0.023 ns fast; ``A_DOUT[30]`` 63.82 fF (limit 64)
+   * - every check, ``make signoff`` (run R2)
+     - ``3d68c14``
+     - SIGNOFF PASS, 28 checks pass; lock, frozen, rebuilt, levels, faults and record not applicable
+     - setup +0.153 ns func, +0.165 ns bist; hold +0.023 ns fast; no slew, capacitance or fanout pin over; DRC clean, LVS match; drop 9.01 mV (0.75%)
