@@ -18,7 +18,7 @@ RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open
 FLOW_SDC  := constraints/clocks_func.sdc constraints/ports_func.sdc constraints/crossings.sdc
 COMMON    := flow/scripts/load.tcl $(FLOW_SDC)
 
-.PHONY: all synth floorplan global place cts groute route eco resize touch final gds layout-image views views-fault image congestion check-floorplan check-floorplan-fault bench function coverage early ci signoff clean FORCE
+.PHONY: all synth floorplan global place cts groute route eco resize touch final gds layout-image views views-fault image congestion check-floorplan check-floorplan-fault bench function coverage early ci signoff clean clock-pair-skew clock-pair-skew-fault tap-currents tap-currents-fault FORCE
 
 all: place image
 
@@ -304,6 +304,37 @@ CLOCK_ODB ?= build/final/meadowfoam.odb
 # Insertion delay and skew per clock, and the spread at each port interface
 clock-report: $(CLOCK_ODB)
 	CLOCK_ODB=$(CLOCK_ODB) $(OWN_ROAD) scripts/clock_report.tcl
+
+# Skew between the clk and axil_aclk pins that the block tolerates, from the
+# crossing paths' slack, one corner a session, on the hand-off views'
+# parasitics (make views first). Each corner and mode must print its bounds.
+CLOCK_PAIR_DIR ?= build/clock_pair
+
+clock-pair-skew: $(CLOCK_ODB)
+	@mkdir -p $(CLOCK_PAIR_DIR)
+	@for mode in func bist; do for corner in slow typ fast; do \
+	  CLOCK_PAIR_ODB=$(CLOCK_ODB) CLOCK_PAIR_MODE=$$mode CLOCK_PAIR_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) \
+	    $(OWN_ROAD) scripts/clock_pair_skew.tcl > $(CLOCK_PAIR_DIR)/$${mode}_$${corner}.log 2>&1; \
+	  grep "^clock_pair_skew:" $(CLOCK_PAIR_DIR)/$${mode}_$${corner}.log; \
+	  grep -q "^clock_pair_skew: $$mode $$corner axil_aclk may lag clk by" $(CLOCK_PAIR_DIR)/$${mode}_$${corner}.log || exit 1; \
+	done; done
+
+# Without the views' parasitics the report must stop, not print a bound.
+clock-pair-skew-fault: $(CLOCK_ODB)
+	! $(MAKE) --no-print-directory clock-pair-skew VIEWS_DIR=$(CLOCK_PAIR_DIR)/no_views CLOCK_PAIR_DIR=$(CLOCK_PAIR_DIR)/fault
+
+# Current through each supply tap in both peak cases at 1.25 times peak, from
+# the solutions of make ir-check (both cases) on the abstract's taps.
+tap-currents:
+	$(PYTHON_EXE) scripts/tap_currents.py $(VIEWS_DIR)/meadowfoam.lef build/power/ir
+	$(PYTHON_EXE) scripts/tap_currents.py $(VIEWS_DIR)/meadowfoam.lef build/power/ir_mbist
+
+# An abstract without the VSS taps must stop the report.
+tap-currents-fault:
+	@mkdir -p build/power/fault
+	sed '/^  PIN VSS$$/,/^  END VSS$$/d' $(VIEWS_DIR)/meadowfoam.lef > build/power/fault/no_vss.lef
+	! $(PYTHON_EXE) scripts/tap_currents.py build/power/fault/no_vss.lef build/power/ir > build/power/fault/tap_currents.log
+	grep -x "tap_currents: build/power/fault/no_vss.lef has no TopMetal1 tap of VSS" build/power/fault/tap_currents.log
 
 check-mbist:
 	scripts/mbist_netlist $(SCAN_ODB)

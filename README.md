@@ -128,6 +128,7 @@ SIGNOFF PASS from `signoff run signoff/meadowfoam.toml` counts as signed off.
 | `make bench-depth-fault` | the workload run on a copy of the RTL with two more stages in color reconstruction, which must fail on that unit's depth alone |
 | `make clock-report` | insertion delay and skew per clock, and the spread of the registers at each port interface |
 | `make peak-power`, `make ir-check` | power of both peak cases, and static drop and grid current density at 1.25 times peak with the five taps as sources on the technology LEF's resistances (`IR_CASE=mbist` for the MBIST case), each with a `-fault` variant |
+| `make clock-pair-skew`, `make tap-currents` | reports for the integration notes, not checks: the skew between the `clk` and `axil_aclk` pins that the paths between them tolerate, one corner a session (after `make views`), and the current through each supply tap in both peak cases (after both `make ir-check` runs); each stops with an error on a missing input, and its `-fault` variant shows that |
 | `make check-antenna-strict` | the kit's antenna deck with no diode counted through upper metal, on the final GDS (about 35 minutes), with a `-fault` variant on a copy without the antenna diodes |
 
 Every stage writes its own database under `build/flow/` and is redone only
