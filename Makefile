@@ -82,7 +82,7 @@ $(eval $(call stage,4_cts,$(FLOW_DIR)/3_2_detail.odb,flow/scripts/cts.tcl))
 $(eval $(call stage,5_1_groute,$(FLOW_DIR)/4_cts.odb,flow/scripts/global_route.tcl))
 $(eval $(call stage,5_2_route,$(FLOW_DIR)/5_1_groute.odb,flow/scripts/detail_route.tcl))
 $(eval $(call stage,5_3_eco,$(FLOW_DIR)/5_2_route.odb,flow/scripts/eco.tcl,flow/scripts/eco_common.tcl flow/scripts/extract.tcl flow/scripts/port_budgets.tcl flow/scripts/corner_liberty.tcl))
-$(eval $(call stage,5_4_resize,$(FLOW_DIR)/5_3_eco.odb,flow/scripts/eco_resize.tcl,flow/scripts/eco_common.tcl flow/scripts/extract.tcl flow/scripts/port_budgets.tcl flow/scripts/corner_liberty.tcl))
+$(eval $(call stage,5_4_resize,$(FLOW_DIR)/5_3_eco.odb,flow/scripts/eco_resize.tcl,flow/scripts/eco_common.tcl flow/scripts/eco_sizing.tcl flow/scripts/extract.tcl flow/scripts/port_budgets.tcl flow/scripts/corner_liberty.tcl))
 $(eval $(call stage,5_5_touch,$(FLOW_DIR)/5_4_resize.odb,flow/scripts/eco_touch.tcl,flow/scripts/eco_common.tcl flow/scripts/eco_sizing.tcl flow/scripts/extract.tcl flow/scripts/port_budgets.tcl flow/scripts/corner_liberty.tcl))
 $(eval $(call stage,6_final,$(FLOW_DIR)/5_5_touch.odb,flow/scripts/final.tcl))
 

@@ -13,8 +13,10 @@
 # This round extracts that stage's routed database and repairs again, with
 # as few new nets as it can, since every new net is sized blind:
 # - design rules by sizing the driver up; only a driver that has no larger
-#   size (an SRAM output) gets a buffer, and a net over the fanout limit is
-#   split, each with an sg13g2_buf_8 placed at its loads;
+#   size gets a buffer beside it where that mends the pin (an SRAM output,
+#   or a logic cell over the slew limit), and a net over the fanout limit
+#   is split, each with an sg13g2_buf_8 (fix_design_rules in
+#   eco_sizing.tcl);
 # - setup by sizing and pin swaps, and a buffer beside each driver on a
 #   near-critical path that has no larger size and drives a long wire;
 # - hold as in the ECO stage.
@@ -27,6 +29,7 @@
 
 source flow/scripts/load.tcl
 source flow/scripts/eco_common.tcl
+source flow/scripts/eco_sizing.tcl
 
 load_routed 5_4_before $build_dir/5_3_eco.odb
 
@@ -39,164 +42,7 @@ start_incremental_route
 # Design rules by sizing
 # -----------------------------------------------------------------------------
 
-set max_fanout 8
-set diode      sg13g2_antennanp
-
-# Pins over a slew, capacitance or fanout limit at any corner, as
-# {kind pin} pairs
-proc electrical_violators {} {
-  with_output_to_variable text {
-    report_check_types -max_slew -max_capacitance -max_fanout -violators
-  }
-  set kind ""
-  set found {}
-  foreach line [split $text \n] {
-    if {[regexp {^max (slew|capacitance|fanout)} $line -> heading]} {
-      set kind $heading
-    } elseif {[regexp {^(\S+)\s+\S+\s+\S+\s+\S*\s*\(VIOLATED\)} $line -> pin]} {
-      if {$kind eq ""} {
-        error "a violation before any heading: $line"
-      }
-      lappend found [list $kind $pin]
-    }
-  }
-  return [lsort -unique $found]
-}
-
-# The driving terminal of the net on a pin
-proc net_driver {iterm} {
-  set net [$iterm getNet]
-  foreach other [$net getITerms] {
-    if {[$other isOutputSignal]} {
-      return $other
-    }
-  }
-  return ""
-}
-
-# A net of the clock tree: one that reaches a register's clock pin
-proc clock_net {driver} {
-  foreach iterm [[$driver getNet] getITerms] {
-    if {[$iterm isInputSignal] && [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] is_clock]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# The next size up of a cell, or "" where there is none
-proc next_size {master} {
-  if {![regexp {^(.*)_([0-9]+)$} $master -> base size]} {
-    return ""
-  }
-  foreach larger {2 4 8 16} {
-    if {$larger > $size && [[ord::get_db] findMaster ${base}_$larger] ne "NULL"} {
-      return ${base}_$larger
-    }
-  }
-  return ""
-}
-
-# The loads of a net that are not antenna diodes, farthest from the
-# driver first
-proc far_loads {driver} {
-  global diode
-  lassign [[$driver getInst] getLocation] x0 y0
-  set loads {}
-  foreach iterm [[$driver getNet] getITerms] {
-    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $diode} {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend loads [list [expr {abs($x - $x0) + abs($y - $y0)}] $iterm]
-    }
-  }
-  return [lmap entry [lsort -decreasing -integer -index 0 $loads] {lindex $entry 1}]
-}
-
-# A buffer (sg13g2_buf_8 unless named) ahead of the given loads, at their
-# centre or, given a driver, beside the driver's pin
-proc buffer_loads {iterms name {driver ""} {cell sg13g2_buf_8}} {
-  set pins {}
-  set sx 0
-  set sy 0
-  foreach iterm $iterms {
-    lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    lassign [[$iterm getInst] getLocation] x y
-    incr sx $x
-    incr sy $y
-  }
-  set n [llength $iterms]
-  set x [expr {$sx / $n}]
-  set y [expr {$sy / $n}]
-  if {$driver ne ""} {
-    set box [$driver getBBox]
-    set x   [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y   [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  insert_buffer -buffer_cell $cell -load_pins $pins \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-    -buffer_name $name -net_name ${name}_net
-}
-
-# A net whose loads went behind a buffer keeps its extracted wire until it
-# is routed again, so it is judged once only.
-set resized  0
-set buffered 0
-set split    {}
-for {set pass 1} {$pass <= 4} {incr pass} {
-  set violators [electrical_violators]
-  puts "Design rules, pass $pass: [llength $violators] pins over a limit"
-  if {[llength $violators] == 0} {
-    break
-  }
-  set done {}
-  foreach entry $violators {
-    lassign $entry kind name
-    set iterm [sta::sta_to_db_pin [get_pins $name]]
-    set driver [expr {[$iterm isOutputSignal] ? $iterm : [net_driver $iterm]}]
-    if {$driver eq "" || [[$driver getNet] getSigType] eq "CLOCK" || [clock_net $driver]} {
-      puts "  $kind at $name: no signal driver, left"
-      continue
-    }
-    set inst [$driver getInst]
-    set key  [$inst getName]/[[$driver getMTerm] getName]
-    if {[dict exists $done $key] || [dict exists $split $key]} {
-      continue
-    }
-    dict set done $key 1
-    set master [[$inst getMaster] getName]
-    if {$kind eq "fanout"} {
-      set loads [far_loads $driver]
-      if {[llength $loads] <= $max_fanout} {
-        puts "  fanout at $name: [llength $loads] loads besides antenna diodes, left"
-        continue
-      }
-      while {[llength $loads] > $max_fanout} {
-        set count [expr {min($max_fanout, [llength $loads] - $max_fanout + 1)}]
-        buffer_loads [lrange $loads 0 [expr {$count - 1}]] split_buffer_$buffered
-        puts "  fanout at $name: [llength $loads] loads, $count behind split_buffer_$buffered"
-        incr buffered
-        set loads [far_loads $driver]
-      }
-      dict set split $key 1
-    } elseif {[[$inst getMaster] isBlock]} {
-      buffer_loads [far_loads $driver] pin_buffer_$buffered $driver
-      puts "  $kind at $name: macro output, all loads behind pin_buffer_$buffered"
-      incr buffered
-      dict set split $key 1
-    } else {
-      set larger [next_size $master]
-      if {$larger eq ""} {
-        puts "  $kind at $name: $master has no larger size, left"
-        continue
-      }
-      replace_cell [$inst getName] $larger
-      puts "  $kind at $name: [$inst getName] $master -> $larger"
-      incr resized
-    }
-  }
-}
-puts "Design rules: $resized cells sized up, $buffered buffers added"
+fix_design_rules split_buffer_ pin_buffer_ drive_buffer_
 
 # -----------------------------------------------------------------------------
 # Timing

@@ -3,9 +3,8 @@
 # Design-rule queries and moves of the repair rounds on a routed database
 # =============================================================================
 
-# The same procedures as in the second round (eco_resize.tcl), which keeps
-# its own copy so that its database stays valid; the reasons are given
-# there.
+# Shared by the second round (eco_resize.tcl) and the last design-rule pass
+# (eco_touch.tcl); the reasons for each move are given in eco_resize.tcl.
 
 set max_fanout 8
 set diode      sg13g2_antennanp
@@ -106,3 +105,115 @@ proc buffer_loads {iterms name {driver ""} {cell sg13g2_buf_8}} {
     -buffer_name $name -net_name ${name}_net
 }
 
+# Called before the first change of a database; a stage that starts its
+# incremental route only on a change defines its own.
+proc begin_changes {} {}
+
+# Every pin over a slew, capacitance or fanout limit, in up to four passes,
+# until none is left or a pass changes nothing. The driver is sized up; a net
+# over the fanout limit is split, with an sg13g2_buf_8 ahead of its farthest
+# loads; and a driver that has no larger size gets an sg13g2_buf_8 beside
+# its pin ahead of all its loads where that mends the pin: an SRAM output,
+# or a logic cell over the slew limit. Run R3 left
+# u_raw_linebuf/u_control/_1626_, an sg13g2_o21ai_1, at 3.01 ns of slew
+# (limit 2.51) at the far end of its wire, since such a driver was left as
+# it was. A net whose loads went behind a buffer keeps its extracted wire
+# until it is routed again, so it is judged once only. The names of the new
+# buffers start with the prefixes given for splits, macro outputs and other
+# drivers.
+proc fix_design_rules {split_name pin_name drive_name} {
+  global max_fanout
+  set resized  0
+  set buffered 0
+  set split    {}
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set violators [electrical_violators]
+    puts "Design rules, pass $pass: [llength $violators] pins over a limit"
+    set done    {}
+    set changed 0
+    foreach entry $violators {
+      lassign $entry kind name
+      set iterm  [sta::sta_to_db_pin [get_pins $name]]
+      set driver [expr {[$iterm isOutputSignal] ? $iterm : [net_driver $iterm]}]
+      if {$driver eq "" || [[$driver getNet] getSigType] eq "CLOCK" || [clock_net $driver]} {
+        puts "  $kind at $name: no signal driver, left"
+        continue
+      }
+      set inst [$driver getInst]
+      set key  [$inst getName]/[[$driver getMTerm] getName]
+      if {[dict exists $done $key] || [dict exists $split $key]} {
+        continue
+      }
+      # A buffer of this pass drives a net with no wire yet (in trial E15,
+      # the list from the pass's start named the far load of the buffer just
+      # added beside u_raw_linebuf/u_control/_1626_, which was then sized up)
+      set own 0
+      foreach prefix [list $split_name $pin_name $drive_name] {
+        if {[string match *$prefix* [$inst getName]]} {
+          set own 1
+        }
+      }
+      if {$own} {
+        continue
+      }
+      dict set done $key 1
+      set master [[$inst getMaster] getName]
+      if {$kind eq "fanout"} {
+        set loads [far_loads $driver]
+        if {[llength $loads] <= $max_fanout} {
+          puts "  fanout at $name: [llength $loads] loads besides antenna diodes, left"
+          continue
+        }
+        begin_changes
+        while {[llength $loads] > $max_fanout} {
+          set count [expr {min($max_fanout, [llength $loads] - $max_fanout + 1)}]
+          buffer_loads [lrange $loads 0 [expr {$count - 1}]] $split_name$buffered
+          puts "  fanout at $name: [llength $loads] loads, $count behind $split_name$buffered"
+          incr buffered
+          set loads [far_loads $driver]
+        }
+        dict set split $key 1
+        incr changed
+        continue
+      }
+      set larger [expr {[[$inst getMaster] isBlock] ? "" : [next_size $master]}]
+      if {$larger ne ""} {
+        begin_changes
+        replace_cell [$inst getName] $larger
+        puts "  $kind at $name: [$inst getName] $master -> $larger"
+        incr resized
+        incr changed
+        continue
+      }
+      # A buffer beside the driver takes over its whole load, so it mends a
+      # slew, and the capacitance of an SRAM output, whose own limit is
+      # 64 fF. It does not mend a logic cell's capacitance: the buffer's
+      # limit is the same 300 fF (trial E16 put one beside each of 117
+      # capture flip-flops, sg13g2_sdfrbpq_2, for nothing).
+      if {![[$inst getMaster] isBlock] && $kind ne "slew"} {
+        puts "  $kind at $name: $master has no larger size, left"
+        continue
+      }
+      set loads [far_loads $driver]
+      if {[llength $loads] == 0} {
+        puts "  $kind at $name: $master drives no load but antenna diodes, left"
+        continue
+      }
+      set prefix [expr {[[$inst getMaster] isBlock] ? $pin_name : $drive_name}]
+      begin_changes
+      buffer_loads $loads $prefix$buffered $driver
+      if {[[$inst getMaster] isBlock]} {
+        puts "  $kind at $name: macro output, all loads behind $prefix$buffered"
+      } else {
+        puts "  $kind at $name: $master has no larger size, all loads behind $prefix$buffered"
+      }
+      incr buffered
+      dict set split $key 1
+      incr changed
+    }
+    if {$changed == 0} {
+      break
+    }
+  }
+  puts "Design rules: $resized cells sized up, $buffered buffers added"
+}
