@@ -11,13 +11,15 @@ Meadowfoam-DMS Integration Notes
 =======
 
 Meadowfoam-DMS (``meadowfoam``) is a flat hard block for the sensor's logic
-die, one per chip. It contains about 50,000 cells after the trial synthesis
-and ten ``RM_IHPSG13_1P_512x64_c2_bm_bist`` macros and runs from one 1.2 V
-supply (``VDD``, ``VSS``). The die is 1,831.20 x 2,570.40 um from the trial
-synthesis until RTL freeze fixes it, and the LEF abstract gives the final
-outline. The west
-edge faces the readout and the downstream ISP, which both connect there, and
-the east edge lies under the chip's TopMetal2 core straps. Ports and
+die, one per chip. It contains 53,717 cells after synthesis and 62,097
+placed cells after layout (run R3), with ten
+``RM_IHPSG13_1P_512x64_c2_bm_bist`` macros, and runs from one 1.2 V supply
+(``VDD``, ``VSS``). The outline is fixed at 1,831.20 x 2,570.40 um; the LEF
+abstract gives it with every pin, and the pin file (``flow/meadowfoam.pins``)
+gives the order of the signal pins on each edge. The west edge faces the
+readout and the downstream ISP, which both connect there, the clock, reset,
+register file, TAP and scan pins lie on the south edge, and the east edge
+carries the supply taps under the chip's TopMetal2 core straps. Ports and
 registers are specified in Meadowfoam-DMS Interface, and function, floorplan
 and grid in Meadowfoam-DMS Demosaic, Specification.
 
@@ -38,11 +40,36 @@ Table 1 lists the clocks that the chip delivers to the block.
 
 The block times ``clk`` and ``axil_aclk`` as one synchronous pair and
 balances its two trees to one insertion delay. The chip must deliver them
-with aligned rising edges, and its timing with the block's Liberty model
-covers the skew between the two pins. Only the MBIST handshake crosses
-between ``tck`` and ``clk``, through synchronizers, so ``tck`` may stop
-whenever the TAP is idle. MBIST runs on ``clk`` at 115 MHz. In scan shift all
-three clock ports take one tester clock (section 6).
+with aligned rising edges. Table 2 gives the skew between the two pins
+that the block tolerates, from the worst slack of the paths between the two
+clocks (``make clock-pair-skew``, run R3, one corner a session on the
+hand-off views' parasitics, in the ``func`` and ``bist`` modes): a later
+``axil_aclk`` takes from the hold slack of the paths from ``clk`` to
+``axil_aclk`` and from the setup slack of the paths back, and an earlier one
+the other way round. The slacks already allow for the constraints' clock
+uncertainty (0.26 ns for setup, 0.05 ns for hold) and for the block's own
+trees, whose register means differ by 0.102 ns at the slow corner.
+
+.. table:: Table 2. Skew between ``clk`` and ``axil_aclk`` at the pins, run R3
+
+   ======================  ==============  ==========================================================================================================================
+   ``axil_aclk``           Largest skew    Bound by
+   ======================  ==============  ==========================================================================================================================
+   later than ``clk``      0.138 ns        hold at the fast corner, ``clk`` to ``axil_aclk``, at ``u_axil_regs/s_axil_rdata[25]``, in ``func`` and ``bist``
+   earlier than ``clk``    0.291 ns        hold at the fast corner, ``axil_aclk`` to ``clk``, at ``u_stream_in/status_clear_previous[3]``, in ``func`` and ``bist``
+   ======================  ==============  ==========================================================================================================================
+
+At the slow and typical corners the bounds are wider (lag 0.282 to 0.519 ns,
+lead 0.511 to 0.929 ns).
+
+The block's Liberty models hold arcs between ports and clock pins only, not
+the paths between the two clocks inside the block, so the chip's timing with
+them does not check this bound: the chip's clock network must hold it.
+
+Only the MBIST handshake crosses between ``tck`` and ``clk``, through
+synchronizers, so ``tck`` may stop whenever the TAP is idle. MBIST runs on
+``clk`` at 115 MHz. In scan shift all three clock ports take one tester
+clock (section 6).
 
 3 Resets and power-up
 =====================
@@ -51,10 +78,10 @@ The three resets are active low and are asserted asynchronously. ``rst_n``
 and ``axil_aresetn`` each pass a reset synchronizer, so their domains leave
 reset synchronously, and most registers of a domain take the reset on a
 clock edge. The clock of a domain must therefore run while its reset is
-asserted. ``trst_n`` resets the TAP directly, without a ``tck`` edge. Table 2
+asserted. ``trst_n`` resets the TAP directly, without a ``tck`` edge. Table 3
 gives the power-up order.
 
-.. table:: Table 2. Power-up order
+.. table:: Table 3. Power-up order
 
    ====  ==========================================================================================
    Step  Action
@@ -77,43 +104,67 @@ the interface document, section 5.
 
 The block has five taps on each rail, all TopMetal1 pins on the east edge.
 The chip must connect every one of the ten taps to its TopMetal2 core straps,
-because the grid and its IR budget assume all five taps of a rail. Table 3
-gives the tap heights above the south core edge, with ``H`` the core height
-(2,540.16 um from the trial synthesis).
+because the grid and its IR budget assume all five taps of a rail. Each tap
+pin is 20 x 20 um: ``VDD`` on the inner trunk (x = 1,767.12 to 1,787.12 um)
+and ``VSS`` on the outer one (x = 1,791.12 to 1,811.12 um), at the heights
+of Table 4 above the south edge of the die. Table 4 also gives the current
+through each tap at 1.25 times both peak cases, with the five taps of a rail
+as the only sources (``make tap-currents`` on the solutions of ``make
+ir-check``, run R3); at the peak itself each current is 1.25 times smaller.
+The solution gives each grid segment's current without its direction, so
+a tap's figure is the sum over the segments that cross its outline, an upper
+bound where current passes through: the ``VDD`` taps add up to 203.24 mA
+against a load of 203.16 mA in the workload case (149.39 against 149.32 mA
+with MBIST), the ``VSS`` taps to 211.77 and 155.66 mA.
 
-.. list-table:: Table 3. Supply taps
+.. list-table:: Table 4. Supply taps and their current at 1.25 times peak, run R3
    :header-rows: 1
 
    * - Tap
-     - Height
-     - From the trial synthesis
+     - Pin, y (um)
+     - ``VDD``, workload
+     - ``VSS``, workload
+     - ``VDD``, MBIST
+     - ``VSS``, MBIST
    * - South-east corner
-     - 0
-     - 0
+     - 0 to 20
+     - 25.99 mA
+     - 25.19 mA
+     - 19.41 mA
+     - 18.75 mA
    * - One quarter
-     - ``H`` / 4
-     - 635 um
+     - 632.6 to 652.6
+     - 63.70 mA
+     - 64.28 mA
+     - 46.74 mA
+     - 47.27 mA
    * - One half
-     - ``H`` / 2
-     - 1,270 um
+     - 1,275.2 to 1,295.2
+     - 30.40 mA
+     - 28.93 mA
+     - 22.22 mA
+     - 21.18 mA
    * - Three quarters
-     - 3 ``H`` / 4
-     - 1,905 um
+     - 1,917.8 to 1,937.8
+     - 59.67 mA
+     - 66.17 mA
+     - 43.74 mA
+     - 48.50 mA
    * - North-east corner
-     - ``H``
-     - 2,540 um
+     - 2,550.4 to 2,570.4
+     - 23.48 mA
+     - 27.20 mA
+     - 17.28 mA
+     - 19.96 mA
 
-At each height the ``VDD`` and ``VSS`` pins lie side by side at the same
-height, ``VDD`` on the inner trunk (x = 1,767.12 to 1,787.12 um) and ``VSS``
-on the outer one (x = 1,791.12 to 1,811.12 um), and the LEF abstract gives
-their exact positions. A chip strap on TopMetal2 that runs east-west can
-therefore reach only one rail's tap at a given height from one side: ``VSS``
-from the east edge and ``VDD`` from the west, or the two rails at heights
-offset within the 20 um of the pins. A tap pin is as wide as its trunk (at least 20 um) and 20 um long.
-An inner tap carries up to about 37 mA at 1.25 times peak power (estimate),
-which needs at least 6 TopVia2 cuts under 70% of the kit's limit of 10 mA a
-cut. A full array over the 20 x 20 um overlap holds 100 cuts and keeps the
-via drop under 1 mV, and it should be used.
+Since the two pins of a height lie side by side, a chip strap on TopMetal2
+that runs east-west can reach only one rail's tap at a given height from
+one side: ``VSS`` from the east edge and ``VDD`` from the west, or the two
+rails at heights offset within the 20 um of the pins. The largest tap
+current, 66.17 mA (``VSS``, three quarters) at 1.25 times the workload
+peak, needs at least 10 TopVia2 cuts under 70% of the kit's limit of 10 mA
+a cut. A full array over the 20 x 20 um overlap holds 100 cuts and keeps
+the via drop under 1 mV, and it should be used.
 
 The block's grid covers 21% of the die on TopMetal1, under the kit's global
 minimum density of 25% (TM1.c), so the chip's fill must add TopMetal1 over
@@ -145,9 +196,9 @@ flip-flop and stitched by location, from ``scan_in[7:0]`` to
 ``scan_out[7:0]``. Clock gates take ``scan_enable`` on their test input. With
 ``scan_mode`` high the reset synchronizers are bypassed, so ``rst_n`` and
 ``axil_aresetn`` act directly, and both memory enables of every macro are
-held low. The macros are covered by MBIST instead. Table 4 gives the modes.
+held low. The macros are covered by MBIST instead. Table 5 gives the modes.
 
-.. table:: Table 4. Test modes
+.. table:: Table 5. Test modes
 
    ===========  ==============  ================  ============================================
    Mode         ``scan_mode``   ``scan_enable``   Clocks
@@ -158,10 +209,23 @@ held low. The macros are covered by MBIST instead. Table 4 gives the modes.
    Capture      1               0                 the same 40 ns waveform
    ===========  ==============  ================  ============================================
 
-The chains pass from ``tck`` to ``clk`` and from ``clk`` to ``axil_aclk``
-through lockup latches. The chip may bring the tester clock to the three
-clock ports with the skew that the specification allows in section 6.2, where
-the shift cycle that the tester must keep is also given. Scan inputs and
+The chains hold 1,101 or 1,102 flip-flops each (8,814 in all, run R3,
+``make check-scan``), so a load or unload takes 1,102 shift clocks. They pass
+from ``tck`` to ``clk`` and from ``clk`` to ``axil_aclk`` through lockup
+latches, and the TAP's falling-edge flip-flop heads chain 0. The tester
+shifts at 25 MHz (40 ns) with one waveform on all three clock ports and
+``scan_mode`` and ``scan_enable`` held high: within each cycle, counted
+from the earliest clock port's rising edge at 10 ns, it strobes
+``scan_out[7:0]`` at 1 ns, drives ``scan_in[7:0]`` at 2 ns and holds it
+for 40 ns, and the falling edge comes at 30 ns (specification, section 6.2).
+The chip may bring the tester clock to the three ports with up to 10 ns of
+skew at each crossing in the order ``tck``, ``clk``, ``axil_aclk`` (20 ns
+from ``tck`` to ``axil_aclk``), and with ``tck`` up to 10 ns after the
+earliest port in the reverse order. Both pass the shift simulation on the
+routed netlist (run R3). The reverse figure is bound by the head of chain
+0, which takes ``scan_in[0]`` on the falling edge of ``tck``: at the slow
+corner it allows 11.7 ns, and with ``tck`` half a period late chain 0
+shifts one bit short. Scan inputs and
 outputs are budgeted at 40% of the 40 ns period. The functional, shift and
 MBIST modes are signed off. Capture is not a separate sign-off mode, and its
 paths are the functional paths at the 40 ns period. In capture, the first
@@ -190,10 +254,10 @@ and the ``bist`` constraints time it at 115 MHz.
 
 The block takes two pixels a clock and gives two a clock, with a latency of
 four line times plus at most 40 clocks, the same in every frame while
-``m_axis_tready`` is high. Table 5 gives what the block expects of the
+``m_axis_tready`` is high. Table 6 gives what the block expects of the
 readout and the ISP, and what they see.
 
-.. table:: Table 5. Stream behavior
+.. table:: Table 6. Stream behavior
 
    ==============================================  ===================================================================
    Condition                                       Behavior
@@ -219,50 +283,80 @@ AXI4-Stream requires.
 ================
 
 The repository builds the hand-off views from its own sources with make.
-Table 6 lists them.
+Table 7 lists them.
 
-.. table:: Table 6. Hand-off views
+.. table:: Table 7. Hand-off views
 
-   =============================  ======================================================================
+   =============================  =================================================================================================
    View                           Contents
-   =============================  ======================================================================
-   GDS                            signed-off layout of the block
+   =============================  =================================================================================================
+   GDS                            layout of the block
    LEF abstract                   outline, signal pins, tap pins, obstructions on Metal1 to TopMetal1
-   Liberty                        timing model of the block at the slow and fast corners
+   Liberty                        timing model of the block at the slow, typical and fast corners
    Netlist                        Verilog after routing, with the scan chains and the ten macros
    SPEF                           parasitics extracted from the routed block, one file a corner
-   SDC                            one file for each mode (``func``, ``shift``, ``bist``)
-   Pin file                       pin order and positions on the west and south edges
+   SDC                            the ``func`` constraints as resolved on the routed block; ``shift``, ``bist``: ``constraints/``
+   Pin file                       pin order on the west and south edges; positions in the LEF abstract
    IR and current-density maps    both peak cases at 1.25 times peak, with the grid's pitches and widths
-   =============================  ======================================================================
+   =============================  =================================================================================================
 
-Figures in these notes marked as estimates rest on the typical Liberty models
-and, for power, on the planned logic load. The signed-off views replace them.
+10 Figures of the release run
+=============================
 
-10 Figures of the latest layout
-===============================
+Table 8 gives what the project's own checks measured on the release run
+(run R3: ``make signoff`` once from a clean checkout of commit ``d6f9823``
+with an empty build folder). The sign-off command failed that run on two
+pins over the slew and capacitance limits, so release 1.0 is not signed off;
+the README gives the verdict and lists what stays open.
 
-Table 7 gives what the project's own checks measured on the latest routed
-block (run R2: ``make signoff`` at commit ``3d68c14``, in a build folder
-that ``make`` filled from empty at the commits before it, restarting from
-each changed stage). The README gives the sign-off command's verdict on it
-and lists what stays open.
+.. table:: Table 8. Measured figures, run R3
 
-.. table:: Table 7. Measured figures, run R2
-
-   ==============================================  ===================================================================
+   ==============================================  =================================================================================
    Figure                                          Value
-   ==============================================  ===================================================================
-   Peak power, typical corner, workload            195.06 mW (clock tree 27.73 mW, macros 88.00 mW)
-   Peak power, typical corner, MBIST on all ten    143.35 mW (clock tree 23.00 mW, macros 86.18 mW)
-   Static drop at 1.25 times the workload peak     10.24 mV on VDD, 11.41 mV on VSS, the five taps a rail as sources
+   ==============================================  =================================================================================
+   Peak power, typical corner, workload            195.03 mW (clock tree 27.73 mW, macros 88.00 mW)
+   Peak power, typical corner, MBIST on all ten    143.34 mW (clock tree 23.00 mW, macros 86.18 mW)
+   Static drop at 1.25 times the workload peak     10.23 mV on VDD, 11.41 mV on VSS, the five taps a rail as sources
    Static drop at 1.25 times the MBIST peak        6.21 mV on VDD, 6.96 mV on VSS
    Largest current in one grid segment             30.4 mA on VDD and 35.1 mA on VSS at 1.25 times the workload peak
-   ``clk`` insertion delay, slow corner            3.333 ns mean over 8,501 registers, 0.542 ns between earliest and latest
-   ``axil_aclk`` insertion delay, slow corner      3.442 ns mean over 202 registers, 0.023 ns spread
+   Largest current through one tap                 63.70 mA on VDD and 66.17 mA on VSS at 1.25 times the workload peak (section 4)
+   ``clk`` insertion delay, slow corner            3.341 ns mean over 8,501 registers, 0.849 ns between earliest and latest
+   ``axil_aclk`` insertion delay, slow corner      3.443 ns mean over 202 registers, 0.028 ns spread
    ``tck`` insertion delay, slow corner            0.600 ns mean over 113 registers, 0.041 ns spread
-   ==============================================  ===================================================================
+   Skew between ``clk`` and ``axil_aclk`` pins     ``axil_aclk`` at most 0.138 ns later and 0.291 ns earlier (section 2)
+   ==============================================  =================================================================================
 
-The ``clk`` and ``axil_aclk`` register means differ by 0.11 ns at the slow
+The ``clk`` and ``axil_aclk`` register means differ by 0.102 ns at the slow
 corner, the imbalance that the block's two trees leave between the pins
 (section 2).
+
+11 Port budgets by mode
+=======================
+
+Table 9 gives the external delay that the block's constraints allow at each
+group of ports, from ``constraints/ports_func.sdc`` (``func`` and ``bist``)
+and ``constraints/ports_shift.sdc`` (``shift``). An input's figure is the
+latest arrival after the clock edge at the block's registers that the chip
+may give it, and an output's the time that the chip's logic needs after the
+block drives it; both count from the mean clock arrival at the block's
+registers of that clock, so the block's insertion delay (section 10) lies
+inside them. The earliest arrival (hold) is 0 ns everywhere. Inputs are
+driven by an ``sg13g2_buf_4`` and every port sees 20 fF. The resets are
+asynchronous on assertion; their release is timed within one period of their
+own clock.
+
+.. table:: Table 9. Port budgets
+
+   =====================================================================  ===============  ====================  ===========
+   Ports                                                                  Clock            ``func``, ``bist``    ``shift``
+   =====================================================================  ===============  ====================  ===========
+   ``s_axis_*`` inputs, ``s_axis_tready``                                 ``clk``          3.5 ns                16.0 ns
+   ``m_axis_*`` outputs, ``m_axis_tready``                                ``clk``          3.9 ns                16.0 ns
+   ``s_axil_*`` inputs and outputs                                        ``axil_aclk``    8.7 ns                16.0 ns
+   ``tap_tms``, ``tap_tdi``, ``tap_tdo``                                  ``tck``          20.0 ns at the pin    16.0 ns
+   ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_enable``, ``scan_mode``    ``clk``          3.478 ns              16.0 ns
+   =====================================================================  ===============  ====================  ===========
+
+The TAP's functional budget counts from the ``tck`` edge at the pin, so it
+includes the ``tck`` tree. In ``shift`` every port takes 40% of the 40 ns
+tester period, and the tester's own timing is in section 6.

@@ -15,16 +15,18 @@ made. Setup slack is at the slow corner (1.08 V, 125 C), with ideal clocks
 and parasitics estimated from placement up to run P3, and with the built
 clock trees and global-route parasitics from run G1 on. Hold is at the fast
 corner from run G1 on. Overflow and DRC are blank until a run reaches global
-and detailed routing. The sign-off runs (F1 to F10, R1 and R2) give the sign-off
+and detailed routing. The sign-off runs (F1 to F11, R1 to R3) give the sign-off
 command's worst figures over its modes; runs G7, G8 and E1 to E5 the flow's
 own timing on extracted parasitics with both scan controls free; run E6 the
 flow's extraction timed with the sign-off command's functional constraints;
 runs E9 and E10 the ECO stage's own view after its second extraction (E10
-with the port budgets resolved one corner at a time); trials E11 to E14 the
+with the port budgets resolved one corner at a time); trials E11 to E15 the
 view of the second repair round (or of stage ``5_5_touch``) after its own
 extraction, with both scan controls free, so that their setup figures
 include shift paths that no sign-off mode times. Trials E8, L4 and L8
-give the stage's view before repair and the global-route stage's view.
+give the stage's view before repair and the global-route stage's view,
+and trial K1 the tree stage's view after its repair, with placement
+parasitics.
 
 .. list-table:: Table 1. Runs
    :header-rows: 1
@@ -450,6 +452,46 @@ give the stage's view before repair and the global-route stage's view.
      - clean; 0 router violations, 0 antenna nets
      - 56%
      - Resize Pass
+   * - K1
+     - after ``d6f9823``
+     - clock trees on run R2's detailed placement with each clock gate moved to the centroid of its clock pins, trial
+     - -0.04
+     - -0.06
+     - -0.03
+     -
+     -
+     - 
+     - Release 1.0
+   * - R3
+     - ``d6f9823``
+     - ``make signoff`` once from a clean clone with an empty build folder
+     - +0.035
+     - 0
+     - +0.033
+     - 0
+     - clean; 0 router violations, 0 antenna nets
+     - 56%
+     - Release 1.0
+   * - E15
+     - after ``6c93651``
+     - stages ``5_4_resize`` and ``5_5_touch`` with the shared design-rule pass on run R3's ECO database, trial
+     - -0.57
+     - -21.1
+     - +0.030
+     - 0
+     - 0 router violations, 0 antenna nets
+     - 56%
+     - Release 1.0
+   * - F11
+     - after ``6c93651``
+     - sign-off command on trial E15's GDS, ``--only antenna,electrical,slack``
+     - +0.035
+     - 0
+     - +0.033
+     -
+     -
+     - 56%
+     - Release 1.0
    * - P4
      - after ``6aadc0a``
      - detailed placement, CI steps side by side
@@ -568,3 +610,11 @@ verdicts.
      - ``3d68c14``
      - SIGNOFF PASS, 28 checks pass; lock, frozen, rebuilt, levels, faults and record not applicable
      - setup +0.153 ns func, +0.165 ns bist; hold +0.023 ns fast; no slew, capacitance or fanout pin over; DRC clean, LVS match; drop 9.01 mV (0.75%)
+   * - every check, ``make signoff`` once from a clean clone with an empty build folder (run R3, the release run)
+     - ``d6f9823``
+     - SIGNOFF FAIL, 28 checks pass (lock included); electrical fails; frozen, rebuilt, levels, faults and record not applicable
+     - setup +0.035 ns func and bist; hold +0.033 ns fast; 2 slew pins on one net (3.005 ns, limit 2.507) and 1 capacitance pin (``captured[29]``, 301.1 fF, limit 300); DRC clean, LVS match; drop 9.01 mV (0.75%)
+   * - antenna, electrical, slack on trial E15 (run F11)
+     - after ``6c93651``
+     - no sign-off (``--only``); antenna and slack pass, electrical fails
+     - setup +0.035 ns, hold +0.033 ns fast; the slew of run R3 is gone; ``captured[29]`` 301 fF (limit 300)
