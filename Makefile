@@ -18,7 +18,7 @@ RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open
 FLOW_SDC  := constraints/clocks_func.sdc constraints/ports_func.sdc constraints/crossings.sdc
 COMMON    := flow/scripts/load.tcl $(FLOW_SDC)
 
-.PHONY: all synth floorplan global place cts groute route eco resize touch final gds layout-image views views-fault image congestion check-floorplan check-floorplan-fault bench function coverage early ci signoff clean clock-pair-skew clock-pair-skew-fault tap-currents tap-currents-fault FORCE
+.PHONY: all synth floorplan global place cts groute route eco resize touch touch2 final gds layout-image views views-fault image congestion check-floorplan check-floorplan-fault bench function coverage early ci signoff clean clock-pair-skew clock-pair-skew-fault tap-currents tap-currents-fault FORCE
 
 all: place image
 
@@ -84,7 +84,8 @@ $(eval $(call stage,5_2_route,$(FLOW_DIR)/5_1_groute.odb,flow/scripts/detail_rou
 $(eval $(call stage,5_3_eco,$(FLOW_DIR)/5_2_route.odb,flow/scripts/eco.tcl,flow/scripts/eco_common.tcl flow/scripts/extract.tcl flow/scripts/port_budgets.tcl flow/scripts/corner_liberty.tcl))
 $(eval $(call stage,5_4_resize,$(FLOW_DIR)/5_3_eco.odb,flow/scripts/eco_resize.tcl,flow/scripts/eco_common.tcl flow/scripts/eco_sizing.tcl flow/scripts/extract.tcl flow/scripts/port_budgets.tcl flow/scripts/corner_liberty.tcl))
 $(eval $(call stage,5_5_touch,$(FLOW_DIR)/5_4_resize.odb,flow/scripts/eco_touch.tcl,flow/scripts/eco_common.tcl flow/scripts/eco_sizing.tcl flow/scripts/extract.tcl flow/scripts/port_budgets.tcl flow/scripts/corner_liberty.tcl))
-$(eval $(call stage,6_final,$(FLOW_DIR)/5_5_touch.odb,flow/scripts/final.tcl))
+$(eval $(call stage,5_6_touch,$(FLOW_DIR)/5_5_touch.odb,flow/scripts/eco_touch2.tcl,flow/scripts/eco_touch.tcl flow/scripts/eco_common.tcl flow/scripts/eco_sizing.tcl flow/scripts/extract.tcl flow/scripts/port_budgets.tcl flow/scripts/corner_liberty.tcl))
+$(eval $(call stage,6_final,$(FLOW_DIR)/5_6_touch.odb,flow/scripts/final.tcl))
 
 floorplan: $(FLOW_DIR)/2_6_pdn.odb
 global: $(FLOW_DIR)/3_1_global.odb
@@ -95,6 +96,7 @@ route: $(FLOW_DIR)/5_2_route.odb
 eco: $(FLOW_DIR)/5_3_eco.odb
 resize: $(FLOW_DIR)/5_4_resize.odb
 touch: $(FLOW_DIR)/5_5_touch.odb
+touch2: $(FLOW_DIR)/5_6_touch.odb
 final: $(FLOW_DIR)/6_final.odb
 
 # -----------------------------------------------------------------------------

@@ -79,9 +79,27 @@ proc far_loads {driver} {
   return [lmap entry [lsort -decreasing -integer -index 0 $loads] {lindex $entry 1}]
 }
 
+# Whether a point (database units) lies on a macro or within 10 um of one
+proc on_macro {x y} {
+  set margin [expr {10 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {$x > [$box xMin] - $margin && $x < [$box xMax] + $margin
+        && $y > [$box yMin] - $margin && $y < [$box yMax] + $margin} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # A buffer (sg13g2_buf_8 unless named) ahead of the given loads, at their
-# centre or, given a driver, beside the driver's pin
-proc buffer_loads {iterms name {driver ""} {cell sg13g2_buf_8}} {
+# centre or, given a driver, beside the driver's pin; given a share as
+# well, that share of the way from the driver's pin to the loads' centre,
+# or the nearest share to it (0.1 steps) that keeps off the macros
+proc buffer_loads {iterms name {driver ""} {cell sg13g2_buf_8} {share 0}} {
   set pins {}
   set sx 0
   set sy 0
@@ -96,8 +114,32 @@ proc buffer_loads {iterms name {driver ""} {cell sg13g2_buf_8}} {
   set y [expr {$sy / $n}]
   if {$driver ne ""} {
     set box [$driver getBBox]
-    set x   [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y   [expr {([$box yMin] + [$box yMax]) / 2}]
+    set dx  [expr {([$box xMin] + [$box xMax]) / 2}]
+    set dy  [expr {([$box yMin] + [$box yMax]) / 2}]
+    set cx  $x
+    set cy  $y
+    set x   $dx
+    set y   $dy
+    if {$share > 0} {
+      set placed 0
+      foreach step {0 -1 1 -2 2 -3 3 -4} {
+        set f [expr {$share + 0.1 * $step}]
+        if {$f <= 0 || $f >= 1} {
+          continue
+        }
+        set px [expr {round($dx + $f * ($cx - $dx))}]
+        set py [expr {round($dy + $f * ($cy - $dy))}]
+        if {![on_macro $px $py]} {
+          set x $px
+          set y $py
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} {
+        puts "  $name: no point off the macros between the driver and its loads, beside the driver"
+      }
+    }
   }
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   insert_buffer -buffer_cell $cell -load_pins $pins \
@@ -114,7 +156,9 @@ proc begin_changes {} {}
 # over the fanout limit is split, with an sg13g2_buf_8 ahead of its farthest
 # loads; and a driver that has no larger size gets an sg13g2_buf_8 beside
 # its pin ahead of all its loads where that mends the pin: an SRAM output,
-# or a logic cell over the slew limit. Run R3 left
+# or a logic cell over the slew limit. A logic cell over the capacitance
+# limit with no larger size gets its sg13g2_buf_8 halfway along the wire
+# instead, so that each of the two sees about half of it. Run R3 left
 # u_raw_linebuf/u_control/_1626_, an sg13g2_o21ai_1, at 3.01 ns of slew
 # (limit 2.51) at the far end of its wire, since such a driver was left as
 # it was. A net whose loads went behind a buffer keeps its extracted wire
@@ -188,13 +232,26 @@ proc fix_design_rules {split_name pin_name drive_name} {
       # A buffer beside the driver takes over its whole load, so it mends a
       # slew, and the capacitance of an SRAM output, whose own limit is
       # 64 fF. It does not mend a logic cell's capacitance: the buffer's
-      # limit is the same 300 fF (trial E16 put one beside each of 117
-      # capture flip-flops, sg13g2_sdfrbpq_2, for nothing).
+      # limit is the same 300 fF, the library's default for every output
+      # (trial E16 put one beside each of 117 capture flip-flops,
+      # sg13g2_sdfrbpq_2, for nothing). Such a load is mostly wire, from a
+      # capture flip-flop beside its SRAM to the logic band, so the buffer
+      # goes halfway from the driver's pin to the centre of its loads, off
+      # the macros, and the driver sees the wire up to it only.
+      set loads [far_loads $driver]
+      if {![[$inst getMaster] isBlock] && $kind eq "capacitance" && [llength $loads] > 0} {
+        begin_changes
+        buffer_loads $loads $drive_name$buffered $driver sg13g2_buf_8 0.5
+        puts "  $kind at $name: $master has no larger size, all loads behind $drive_name$buffered halfway along the wire"
+        incr buffered
+        dict set split $key 1
+        incr changed
+        continue
+      }
       if {![[$inst getMaster] isBlock] && $kind ne "slew"} {
         puts "  $kind at $name: $master has no larger size, left"
         continue
       }
-      set loads [far_loads $driver]
       if {[llength $loads] == 0} {
         puts "  $kind at $name: $master drives no load but antenna diodes, left"
         continue

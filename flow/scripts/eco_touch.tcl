@@ -17,12 +17,26 @@
 # fanout limit is split. Only the changed cells and their nets are
 # routed again. With nothing over a limit, the database is written back as
 # it is, with its fillers.
+#
+# This stage's own routing can move a net over a limit in turn: in run R3,
+# u_merged_linebuf/u_lower_even/captured[29] was under 300 fF when the stage
+# started and 301.1 fF once its two changes were routed, and trial E15 gave
+# the same. A second pass (stage 5_6_touch, eco_touch2.tcl) therefore takes
+# this stage's routed database the same way; it changes and routes only what
+# this stage's routing moved over a limit.
 
 source flow/scripts/load.tcl
 source flow/scripts/eco_common.tcl
 source flow/scripts/eco_sizing.tcl
 
-load_routed 5_5_before $build_dir/5_4_resize.odb
+if {![info exists touch_pass]} {
+  set touch_pass 1
+}
+set touch_stage  [dict get {1 5_5 2 5_6} $touch_pass]
+set touch_input  [dict get {1 5_4_resize 2 5_5_touch} $touch_pass]
+set touch_prefix [dict get {1 touch 2 touch2} $touch_pass]
+
+load_routed ${touch_stage}_before $build_dir/$touch_input.odb
 
 remove_fillers
 set places_before [inst_places]
@@ -37,13 +51,13 @@ proc begin_changes {} {
   }
 }
 
-fix_design_rules touch_split_ touch_pin_ touch_drive_
+fix_design_rules ${touch_prefix}_split_ ${touch_prefix}_pin_ ${touch_prefix}_drive_
 
 if {$started} {
   legalize_changed $places_before
-  route_changed $places_before $pins_before 5_5
-  repair_antennas_rounds 5_5
+  route_changed $places_before $pins_before $touch_stage
+  repair_antennas_rounds $touch_stage
 }
 fill_and_connect
 
-write_routed 5_5_after $build_dir/5_5_touch.odb
+write_routed ${touch_stage}_after $build_dir/${touch_stage}_touch.odb
