@@ -31,13 +31,16 @@ fi
 
 # The sign-off command and the own checks run side by side: in run F4 the
 # command spent its last 44 minutes on DRC alone, and the own checks, run
-# after it, took about an hour more. Each own check runs in turn in the
-# background and writes its verdict to a file of its own.
+# after it, took about an hour more. The own checks run in three groups side
+# by side, since in run R3 the two runs of the strict antenna deck came
+# after more than two hours of the others, one after the other: each group
+# runs its checks in turn in the background and writes its verdicts to a
+# file of its own.
 own_dir=build/ownchecks
 mkdir -p build/signoff "$own_dir"
-rm -f "$own_dir/verdicts"
+rm -f "$own_dir"/verdicts*
 
-own_checks() {
+own_checks_main() {
   check "reset X"                  make check-resets
   check "reset X, damaged RTL"     make check-resets-fault
   check "scan shift"               make check-scan SCAN_ODB=$final_odb
@@ -56,31 +59,49 @@ own_checks() {
   check "IR drop, missing tap"     make ir-check-fault
   check "hand-off views"           make views
   check "hand-off views, damaged"  make views-fault
-  check "antenna, strict deck"     make check-antenna-strict
-  check "antenna, strict deck, no diodes" make check-antenna-strict-fault
-  printf '%s\n' "${verdicts[@]}" > "$own_dir/verdicts"
+  printf '%s\n' "${verdicts[@]}" > "$own_dir/verdicts_main"
 }
 
-own_checks > "$own_dir/own_checks.log" 2>&1 &
-own_pid=$!
+own_checks_antenna() {
+  check "antenna, strict deck"     make check-antenna-strict
+  printf '%s\n' "${verdicts[@]}" > "$own_dir/verdicts_antenna"
+}
+
+own_checks_antenna_fault() {
+  check "antenna, strict deck, no diodes" make check-antenna-strict-fault
+  printf '%s\n' "${verdicts[@]}" > "$own_dir/verdicts_antenna_fault"
+}
+
+groups=(main antenna antenna_fault)
+pids=()
+for group in "${groups[@]}"; do
+  "own_checks_$group" > "$own_dir/own_checks_$group.log" 2>&1 &
+  pids+=($!)
+done
 
 # Sign-off command
 signoff run signoff/meadowfoam.toml --out build/signoff/meadowfoam --record 2>&1 | tee build/signoff/meadowfoam.log
 status=${PIPESTATUS[0]}
 verdict=$(grep "^SIGNOFF " build/signoff/meadowfoam.log | tail -n 1)
 
-wait "$own_pid"
-cat "$own_dir/own_checks.log"
+wait "${pids[@]}"
+for group in "${groups[@]}"; do
+  cat "$own_dir/own_checks_$group.log"
+done
 
-# A missing verdict file means the own checks died before their end, which
-# counts as a failure of every one of them.
-if [ ! -s "$own_dir/verdicts" ]; then
-  echo "signoff.sh: the own checks wrote no verdicts"
-  failed=1
-else
-  mapfile -t verdicts < "$own_dir/verdicts"
-  failed=$(grep -c "^FAIL" "$own_dir/verdicts")
-fi
+# A missing verdict file means a group died before its end, which counts as
+# a failure of every check in it.
+failed=0
+verdicts=()
+for group in "${groups[@]}"; do
+  if [ ! -s "$own_dir/verdicts_$group" ]; then
+    echo "signoff.sh: the own checks of group $group wrote no verdicts"
+    failed=$((failed + 1))
+  else
+    mapfile -t -O "${#verdicts[@]}" verdicts < "$own_dir/verdicts_$group"
+    failed=$((failed + $(grep -c "^FAIL" "$own_dir/verdicts_$group")))
+  fi
+done
 
 echo "signoff.sh: sign-off command: ${verdict:-no verdict} (exit status $status)"
 for line in "${verdicts[@]}"; do

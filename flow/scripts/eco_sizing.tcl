@@ -79,6 +79,25 @@ proc far_loads {driver} {
   return [lmap entry [lsort -decreasing -integer -index 0 $loads] {lindex $entry 1}]
 }
 
+# The loads on the far load's side of the driver, along the axis on which
+# that load lies farther from it, farthest first
+proc far_side_loads {driver loads} {
+  lassign [[$driver getInst] getLocation] x0 y0
+  set far [lindex $loads 0]
+  lassign [[$far getInst] getLocation] fx fy
+  set axis   [expr {abs($fx - $x0) >= abs($fy - $y0) ? 0 : 1}]
+  set origin [lindex [list $x0 $y0] $axis]
+  set sign   [expr {[lindex [list $fx $fy] $axis] >= $origin ? 1 : -1}]
+  set group  {}
+  foreach iterm $loads {
+    set position [lindex [[$iterm getInst] getLocation] $axis]
+    if {$iterm eq $far || ($position - $origin) * $sign > 0} {
+      lappend group $iterm
+    }
+  }
+  return $group
+}
+
 # Whether a point (database units) lies on a macro or within 10 um of one
 proc on_macro {x y} {
   set margin [expr {10 * [[ord::get_db_block] getDbUnitsPerMicron]}]
@@ -157,8 +176,9 @@ proc begin_changes {} {}
 # loads; and a driver that has no larger size gets an sg13g2_buf_8 beside
 # its pin ahead of all its loads where that mends the pin: an SRAM output,
 # or a logic cell over the slew limit. A logic cell over the capacitance
-# limit with no larger size gets its sg13g2_buf_8 halfway along the wire
-# instead, so that each of the two sees about half of it. Run R3 left
+# limit with no larger size keeps its near loads, and its loads on the far
+# load's side go behind an sg13g2_buf_8 halfway to their centre, so that
+# each of the two sees part of the wire. Run R3 left
 # u_raw_linebuf/u_control/_1626_, an sg13g2_o21ai_1, at 3.01 ns of slew
 # (limit 2.51) at the far end of its wire, since such a driver was left as
 # it was. A net whose loads went behind a buffer keeps its extracted wire
@@ -234,15 +254,18 @@ proc fix_design_rules {split_name pin_name drive_name} {
       # 64 fF. It does not mend a logic cell's capacitance: the buffer's
       # limit is the same 300 fF, the library's default for every output
       # (trial E16 put one beside each of 117 capture flip-flops,
-      # sg13g2_sdfrbpq_2, for nothing). Such a load is mostly wire, from a
-      # capture flip-flop beside its SRAM to the logic band, so the buffer
-      # goes halfway from the driver's pin to the centre of its loads, off
-      # the macros, and the driver sees the wire up to it only.
+      # sg13g2_sdfrbpq_2, for nothing). Such a load is mostly wire: on the
+      # placement of a later run, captured[29] drives a repeater 385 um to
+      # the east and three cells 320 to 480 um to the west. The loads on
+      # the far load's side go behind a buffer halfway from the driver's
+      # pin to their centre, off the macros, and the driver keeps the rest
+      # and the wire up to the buffer.
       set loads [far_loads $driver]
       if {![[$inst getMaster] isBlock] && $kind eq "capacitance" && [llength $loads] > 0} {
+        set group [far_side_loads $driver $loads]
         begin_changes
-        buffer_loads $loads $drive_name$buffered $driver sg13g2_buf_8 0.5
-        puts "  $kind at $name: $master has no larger size, all loads behind $drive_name$buffered halfway along the wire"
+        buffer_loads $group $drive_name$buffered $driver sg13g2_buf_8 0.5
+        puts "  $kind at $name: $master has no larger size, [llength $group] of [llength $loads] loads, those on the far load's side, behind $drive_name$buffered halfway to their centre"
         incr buffered
         dict set split $key 1
         incr changed

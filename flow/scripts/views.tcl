@@ -7,9 +7,14 @@ set odb_file  [expr {[info exists env(VIEWS_ODB)] ? $env(VIEWS_ODB) : "build/fin
 set views_dir [expr {[info exists env(VIEWS_DIR)] ? $env(VIEWS_DIR) : "build/views"}]
 set corners   {slow typ fast}
 
-set views {meadowfoam.v meadowfoam_pg.v meadowfoam.lef meadowfoam.sdc}
+set modes     {func shift bist}
+
+set views {meadowfoam.v meadowfoam_pg.v meadowfoam.lef}
 foreach corner $corners {
   lappend views meadowfoam_$corner.spef meadowfoam_$corner.lib
+  foreach mode $modes {
+    lappend views meadowfoam_${mode}_$corner.sdc
+  }
 }
 
 # Layers that the abstract obstructs. Signals use Metal1 to Metal5 and the
@@ -68,8 +73,9 @@ proc lef_contents {path} {
   return [list $pins [lsort -unique $layers]]
 }
 
-# Every view present and not empty, and every port of the netlist in the
-# abstract and in each timing model. Returns the number of failures.
+# Every view present and not empty, each mode's constraints with clocks and
+# port budgets, and every port of the netlist in the abstract and in each
+# timing model. Returns the number of failures.
 proc check_views {} {
   global views views_dir corners block_layers
   set failures {}
@@ -78,6 +84,14 @@ proc check_views {} {
     set path $views_dir/$view
     if {![file isfile $path] || [file size $path] == 0} {
       lappend failures "$view is missing or empty"
+    } elseif {[regexp {^meadowfoam_(func|shift|bist)_\w+\.sdc$} $view]} {
+      # A mode's constraints name its clocks and give its port budgets
+      set text [read_text $path]
+      foreach command {create_clock set_input_delay set_output_delay} {
+        if {[string first $command $text] < 0} {
+          lappend failures "$view has no $command"
+        }
+      }
     }
   }
 
@@ -259,19 +273,20 @@ timed spef {
 # Constraints
 # -----------------------------------------------------------------------------
 
-# The port budgets take their reference register from the propagated clock
-# arrival, so the parasitics of the session's two corners are read and the
-# clocks propagated first.
-timed sdc {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $views_dir/meadowfoam_$corner.spef
+# Each mode at each corner is resolved in a session of its own
+# (mode_sdc.tcl): with both corners loaded, the port budgets counted from a
+# register near the mean of the two.
+foreach corner $corners {
+  foreach mode $modes {
+    timed sdc_${mode}_$corner {
+      set env(VIEWS_ODB)    $odb_file
+      set env(VIEWS_DIR)    $views_dir
+      set env(VIEWS_MODE)   $mode
+      set env(VIEWS_CORNER) $corner
+      exec openroad -no_init -no_splash -threads [thread_count] -exit \
+        flow/scripts/mode_sdc.tcl >@ stdout 2>@ stderr
+    }
   }
-  read_sdc constraints/clocks_func.sdc
-  set_propagated_clock [all_clocks]
-  read_sdc constraints/mode_func.sdc
-  read_sdc constraints/ports_func.sdc
-  read_sdc constraints/crossings.sdc
-  write_sdc -no_timestamp $views_dir/meadowfoam.sdc
 }
 
 # -----------------------------------------------------------------------------
