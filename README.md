@@ -82,7 +82,7 @@ changed since.
 | MBIST on the final netlist | pass on every macro, planted faults reported exactly | pass on all ten; the planted faults set exactly bits 0, 5 and 9 | `make check-mbist`, `check-mbist-fault`, run R3 |
 | No control output unknown after each reset | pass | pass, and the damaged copy fails | `make check-resets`, run R3 |
 | Antenna, the kit's deck with no diode counted through upper metal | no gate above 220 (limit 200; the sign-off command's notes on closing let up to 220 stand on this deck) | pass: no gate above 220; 6 gates on 3 nets between 200.1 and 208.9 stand; its fault run on a copy with no diodes had not ended when the machine was replaced, so that run of it has no verdict | `make check-antenna-strict`, run R3 |
-| CI (`make ci`, clean clone, empty HOME) | under 20 minutes | passed in 978 s (16 min 18 s) when commit `d6f9823` landed | commit `d6f9823` |
+| CI (`make ci`, clean clone, empty HOME) | under 20 minutes | passed in 1,064 s (17 min 44 s) at commit `d59f291` | commit `d59f291` |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL meadowfoam (not signed off): 28 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults, record; run R2 (commit `3d68c14`, one build folder in three goes) gave SIGNOFF PASS with 28 checks | run R3 |
 
 ## Release 1.0
@@ -132,8 +132,8 @@ SIGNOFF PASS from `signoff run signoff/meadowfoam.toml` counts as signed off.
 | `make route`, `make final`, `make gds` | detailed routing and filler cells, then the ECO stage and its two further rounds, the final database, DEF, netlist and SPEF in `build/final/`, and the GDS |
 | `make eco` | the ECO stage on the routed database: port budgets resolved one corner at a time, design-rule repair (no `sg13g2_buf_1`, 20% margins), setup repair with both scan controls held low, and hold repair, on parasitics extracted in a session of its own; legalization of the changed cells alone, an incremental route of the changed nets, and antenna repair in up to six rounds |
 | `make resize` | the second repair round on the ECO stage's routed database, on its own extraction: design rules by sizing drivers up (an `sg13g2_buf_8` only beside an SRAM output or a logic driver with no larger size over the slew limit, or ahead of the far loads of a net over the fanout limit; `flow/scripts/eco_sizing.tcl`, shared with `make touch`), setup by sizing and pin swaps with a 0.2 ns margin and an `sg13g2_buf_4` beside each weak driver of a long wire on a near-critical path, and hold repair; then the changed cells' nets are routed again with antenna rounds |
-| `make touch` | design rules once more on the second round's routed and extracted database, with the same moves; nothing is rerouted when nothing is over a limit |
-| `make views` | hand-off views in `build/views/`: netlists, LEF abstract, SPEF and Liberty at the slow, typical and fast corners, SDC |
+| `make touch`, `make touch2` | design rules once more on the second round's routed and extracted database, with the same moves (a logic driver with no larger size over the capacitance limit gets its far side's loads behind a buffer halfway to them), and a second time on the first pass's routed database; nothing is rerouted when nothing is over a limit |
+| `make views` | hand-off views in `build/views/`: netlists, LEF abstract, SPEF, Liberty and the SDC of each mode at the slow, typical and fast corners, each corner in a session of its own |
 | `make signoff` | everything above from a clean checkout, `signoff run` and, beside it, the own scripts, with a verdict for each; outside CI, 3 hours 14 minutes to the GDS and about 85 more for the sign-off command on 15 cores shared with trials (run R3; the own checks beside it took longer and were cut off by the machine's replacement, section 6 of the Release 1.0 record) |
 | `make image`, `make congestion`, `make layout-image` | placement picture, congestion map and layout picture |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
@@ -157,9 +157,19 @@ when the content of its inputs changes.
 - Electrical, capacitance (`signoff/pending`): a flip-flop that the last
   repair round does not touch goes just over 300 fF once the round's
   changes are routed (`captured[29]`, 301.1 fF in run R3, 301 fF in trial
-  E15; `captured[61]`, 301.5 fF in trial E13). Judging 5% inside the limit
-  flags 138 pins, 117 of them capture flip-flops with no larger size, whose
-  remedy is a split of their loads (trial E16, stopped); not built.
+  E15; `captured[61]`, 301.5 fF in trial E13). Since commit `d59f291` the
+  design-rule pass keeps such a driver's near loads and puts its loads on
+  the far load's side behind an `sg13g2_buf_8` halfway to their centre,
+  and a second pass (stage `5_6_touch`) takes what the first pass's own
+  routing moved over a limit. On trial T4's placement (a clean clone of
+  commit `87ce986`, stopped at the tree stage when the session ended) the
+  split takes `captured[29]` from 215 fF to 124 fF on the flip-flop and
+  106 fF on the buffer, with placement estimates; neither change has run
+  on a routed database, and no clean run has had them.
+- Commit `d59f291` also writes the hand-off SDC of each mode at each corner
+  in a session of its own and the timing models without the ports' driving
+  cell, and runs the own checks of `make signoff` in three groups side by
+  side; none of these has run on a routed database yet.
 - Runs do not repeat from the clock-tree stage on: its mirroring step
   mirrored 29,000, 28,999 and 28,998 cells in runs R1, R2 and R3 from the
   same placement and thread count. Runs R1 and R2 still met at the
@@ -187,9 +197,6 @@ when the content of its inputs changes.
   specification section 6.2) passes in both orders, and the shift with `tck`
   half a period late still fails on that chain
   (`make check-scan-offset-reverse`).
-- `make views` writes the `func` constraints alone; the `shift` and `bist`
-  constraints that the chip team needs are the repository's files in
-  `constraints/`.
 - Line periods over 65,533 clocks start a flush line early (specification
   section 4.3). The testbench's `long_line` test shows it and is kept out of
   the bench runs.
