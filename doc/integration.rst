@@ -11,8 +11,8 @@ Meadowfoam-DMS Integration Notes
 =======
 
 Meadowfoam-DMS (``meadowfoam``) is a flat hard block for the sensor's logic
-die, one per chip. It contains 53,717 cells after synthesis and 62,097
-placed cells after layout (run R3), with ten
+die, one per chip. It contains 53,717 cells after synthesis and 62,210
+placed cells after layout (run R5), with ten
 ``RM_IHPSG13_1P_512x64_c2_bm_bist`` macros, and runs from one 1.2 V supply
 (``VDD``, ``VSS``). The outline is fixed at 1,831.20 x 2,570.40 um; the LEF
 abstract gives it with every pin, and the pin file (``flow/meadowfoam.pins``)
@@ -42,25 +42,25 @@ The block times ``clk`` and ``axil_aclk`` as one synchronous pair and
 balances its two trees to one insertion delay. The chip must deliver them
 with aligned rising edges. Table 2 gives the skew between the two pins
 that the block tolerates, from the worst slack of the paths between the two
-clocks (``make clock-pair-skew``, run R3, one corner a session on the
+clocks (``make clock-pair-skew``, run R5, one corner a session on the
 hand-off views' parasitics, in the ``func`` and ``bist`` modes): a later
 ``axil_aclk`` takes from the hold slack of the paths from ``clk`` to
 ``axil_aclk`` and from the setup slack of the paths back, and an earlier one
 the other way round. The slacks already allow for the constraints' clock
 uncertainty (0.26 ns for setup, 0.05 ns for hold) and for the block's own
-trees, whose register means differ by 0.102 ns at the slow corner.
+trees, whose register means differ by 0.109 ns at the slow corner.
 
-.. table:: Table 2. Skew between ``clk`` and ``axil_aclk`` at the pins, run R3
+.. table:: Table 2. Skew between ``clk`` and ``axil_aclk`` at the pins, run R5
 
    ======================  ==============  ==========================================================================================================================
    ``axil_aclk``           Largest skew    Bound by
    ======================  ==============  ==========================================================================================================================
    later than ``clk``      0.138 ns        hold at the fast corner, ``clk`` to ``axil_aclk``, at ``u_axil_regs/s_axil_rdata[25]``, in ``func`` and ``bist``
-   earlier than ``clk``    0.291 ns        hold at the fast corner, ``axil_aclk`` to ``clk``, at ``u_stream_in/status_clear_previous[3]``, in ``func`` and ``bist``
+   earlier than ``clk``    0.326 ns        hold at the fast corner, ``axil_aclk`` to ``clk``, at ``u_mbist_ctrl/phase[0]``, in ``func`` and ``bist``
    ======================  ==============  ==========================================================================================================================
 
-At the slow and typical corners the bounds are wider (lag 0.282 to 0.519 ns,
-lead 0.511 to 0.929 ns).
+At the slow and typical corners the bounds are wider (lag 0.278 to 0.516 ns,
+lead 0.543 to 0.941 ns).
 
 The block's Liberty models hold arcs between ports and clock pins only, not
 the paths between the two clocks inside the block, so the chip's timing with
@@ -110,14 +110,14 @@ and ``VSS`` on the outer one (x = 1,791.12 to 1,811.12 um), at the heights
 of Table 4 above the south edge of the die. Table 4 also gives the current
 through each tap at 1.25 times both peak cases, with the five taps of a rail
 as the only sources (``make tap-currents`` on the solutions of ``make
-ir-check``, run R3); at the peak itself each current is 1.25 times smaller.
+ir-check``, run R5); at the peak itself each current is 1.25 times smaller.
 The solution gives each grid segment's current without its direction, so
 a tap's figure is the sum over the segments that cross its outline, an upper
-bound where current passes through: the ``VDD`` taps add up to 203.24 mA
-against a load of 203.16 mA in the workload case (149.39 against 149.32 mA
-with MBIST), the ``VSS`` taps to 211.77 and 155.66 mA.
+bound where current passes through: the ``VDD`` taps add up to 203.27 mA
+against a load of 203.16 mA in the workload case (149.40 against 149.32 mA
+with MBIST), the ``VSS`` taps to 211.82 and 155.67 mA.
 
-.. list-table:: Table 4. Supply taps and their current at 1.25 times peak, run R3
+.. list-table:: Table 4. Supply taps and their current at 1.25 times peak, run R5
    :header-rows: 1
 
    * - Tap
@@ -131,28 +131,28 @@ with MBIST), the ``VSS`` taps to 211.77 and 155.66 mA.
      - 25.99 mA
      - 25.19 mA
      - 19.41 mA
-     - 18.75 mA
+     - 18.76 mA
    * - One quarter
      - 632.6 to 652.6
-     - 63.70 mA
-     - 64.28 mA
-     - 46.74 mA
+     - 63.71 mA
+     - 64.29 mA
+     - 46.75 mA
      - 47.27 mA
    * - One half
      - 1,275.2 to 1,295.2
      - 30.40 mA
-     - 28.93 mA
+     - 28.94 mA
      - 22.22 mA
      - 21.18 mA
    * - Three quarters
      - 1,917.8 to 1,937.8
-     - 59.67 mA
-     - 66.17 mA
+     - 59.68 mA
+     - 66.19 mA
      - 43.74 mA
      - 48.50 mA
    * - North-east corner
      - 2,550.4 to 2,570.4
-     - 23.48 mA
+     - 23.49 mA
      - 27.20 mA
      - 17.28 mA
      - 19.96 mA
@@ -161,7 +161,7 @@ Since the two pins of a height lie side by side, a chip strap on TopMetal2
 that runs east-west can reach only one rail's tap at a given height from
 one side: ``VSS`` from the east edge and ``VDD`` from the west, or the two
 rails at heights offset within the 20 um of the pins. The largest tap
-current, 66.17 mA (``VSS``, three quarters) at 1.25 times the workload
+current, 66.19 mA (``VSS``, three quarters) at 1.25 times the workload
 peak, needs at least 10 TopVia2 cuts under 70% of the kit's limit of 10 mA
 a cut. A full array over the 20 x 20 um overlap holds 100 cuts and keeps
 the via drop under 1 mV, and it should be used.
@@ -209,7 +209,7 @@ held low. The macros are covered by MBIST instead. Table 5 gives the modes.
    Capture      1               0                 the same 40 ns waveform
    ===========  ==============  ================  ============================================
 
-The chains hold 1,101 or 1,102 flip-flops each (8,814 in all, run R3,
+The chains hold 1,101 or 1,102 flip-flops each (8,814 in all, run R5,
 ``make check-scan``), so a load or unload takes 1,102 shift clocks. They pass
 from ``tck`` to ``clk`` and from ``clk`` to ``axil_aclk`` through lockup
 latches, and the TAP's falling-edge flip-flop heads chain 0. The tester
@@ -222,7 +222,7 @@ The chip may bring the tester clock to the three ports with up to 10 ns of
 skew at each crossing in the order ``tck``, ``clk``, ``axil_aclk`` (20 ns
 from ``tck`` to ``axil_aclk``), and with ``tck`` up to 10 ns after the
 earliest port in the reverse order. Both pass the shift simulation on the
-routed netlist (run R3). The reverse figure is bound by the head of chain
+routed netlist (run R5). The reverse figure is bound by the head of chain
 0, which takes ``scan_in[0]`` on the falling edge of ``tck``: at the slow
 corner it allows 11.7 ns, and with ``tck`` half a period late chain 0
 shifts one bit short. Scan inputs and
@@ -295,7 +295,7 @@ Table 7 lists them.
    Liberty                        timing model of the block at the slow, typical and fast corners
    Netlist                        Verilog after routing, with the scan chains and the ten macros
    SPEF                           parasitics extracted from the routed block, one file a corner
-   SDC                            the ``func`` constraints as resolved on the routed block; ``shift``, ``bist``: ``constraints/``
+   SDC                            each mode (``func``, ``shift``, ``bist``) at each corner, as resolved on the routed block
    Pin file                       pin order on the west and south edges; positions in the LEF abstract
    IR and current-density maps    both peak cases at 1.25 times peak, with the grid's pitches and widths
    =============================  =================================================================================================
@@ -304,29 +304,28 @@ Table 7 lists them.
 =============================
 
 Table 8 gives what the project's own checks measured on the release run
-(run R3: ``make signoff`` once from a clean checkout of commit ``d6f9823``
-with an empty build folder). The sign-off command failed that run on two
-pins over the slew and capacitance limits, so release 1.0 is not signed off;
-the README gives the verdict and lists what stays open.
+(run R5: ``make signoff`` once from a clean checkout of commit ``5f46f53``
+with an empty build folder). The README gives the sign-off command's
+verdict on that run and lists what stays open.
 
-.. table:: Table 8. Measured figures, run R3
+.. table:: Table 8. Measured figures, run R5
 
    ==============================================  =================================================================================
    Figure                                          Value
    ==============================================  =================================================================================
-   Peak power, typical corner, workload            195.03 mW (clock tree 27.73 mW, macros 88.00 mW)
-   Peak power, typical corner, MBIST on all ten    143.34 mW (clock tree 23.00 mW, macros 86.18 mW)
-   Static drop at 1.25 times the workload peak     10.23 mV on VDD, 11.41 mV on VSS, the five taps a rail as sources
+   Peak power, typical corner, workload            195.06 mW (clock tree 27.73 mW, macros 88.00 mW)
+   Peak power, typical corner, MBIST on all ten    143.35 mW (clock tree 23.00 mW, macros 86.18 mW)
+   Static drop at 1.25 times the workload peak     10.24 mV on VDD, 11.41 mV on VSS, the five taps a rail as sources
    Static drop at 1.25 times the MBIST peak        6.21 mV on VDD, 6.96 mV on VSS
    Largest current in one grid segment             30.4 mA on VDD and 35.1 mA on VSS at 1.25 times the workload peak
-   Largest current through one tap                 63.70 mA on VDD and 66.17 mA on VSS at 1.25 times the workload peak (section 4)
-   ``clk`` insertion delay, slow corner            3.341 ns mean over 8,501 registers, 0.849 ns between earliest and latest
-   ``axil_aclk`` insertion delay, slow corner      3.443 ns mean over 202 registers, 0.028 ns spread
+   Largest current through one tap                 63.71 mA on VDD and 66.19 mA on VSS at 1.25 times the workload peak (section 4)
+   ``clk`` insertion delay, slow corner            3.333 ns mean over 8,501 registers, 0.542 ns between earliest and latest
+   ``axil_aclk`` insertion delay, slow corner      3.442 ns mean over 202 registers, 0.023 ns spread
    ``tck`` insertion delay, slow corner            0.600 ns mean over 113 registers, 0.041 ns spread
-   Skew between ``clk`` and ``axil_aclk`` pins     ``axil_aclk`` at most 0.138 ns later and 0.291 ns earlier (section 2)
+   Skew between ``clk`` and ``axil_aclk`` pins     ``axil_aclk`` at most 0.138 ns later and 0.326 ns earlier (section 2)
    ==============================================  =================================================================================
 
-The ``clk`` and ``axil_aclk`` register means differ by 0.102 ns at the slow
+The ``clk`` and ``axil_aclk`` register means differ by 0.109 ns at the slow
 corner, the imbalance that the block's two trees leave between the pins
 (section 2).
 

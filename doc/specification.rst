@@ -874,19 +874,19 @@ the Metal1 limit. Read as a current per square micron of cut, as LEF defines
 cut and 0.173 mA for a TopVia1 cut, and the currents above still pass.
 
 Table 20 gives the worst drop and the highest current density by layer that
-the project's IR check measured on the release run's routed block (run R3), at
+the project's IR check measured on the release run's routed block (run R5), at
 1.25 times each peak case, with the five taps a rail as the only sources
 and the technology LEF's resistances. The density is the share of the 70%
 bar's DC limit. Every wire and via meets the bar and the drop passes in
 both cases.
 
-.. table:: Table 20. Drop and highest current density at 1.25 times peak, run R3
+.. table:: Table 20. Drop and highest current density at 1.25 times peak, run R5
 
    ==========  ==================  ==================  ==================  ==================
    Quantity    Workload, VDD       Workload, VSS       MBIST, VDD          MBIST, VSS
    ==========  ==================  ==================  ==================  ==================
-   Drop        10.23 mV            11.41 mV            6.21 mV             6.96 mV
-   Metal1      67.3%               54.7%               36.2%               27.1%
+   Drop        10.24 mV            11.41 mV            6.21 mV             6.96 mV
+   Metal1      67.2%               55.9%               36.2%               26.8%
    Via1-Via3   4.6%                3.7%                2.6%                2.3%
    Via4        9.2%                15.7%               6.8%                11.6%
    Metal5      19.0%               24.8%               12.6%               18.3%

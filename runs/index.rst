@@ -15,7 +15,7 @@ made. Setup slack is at the slow corner (1.08 V, 125 C), with ideal clocks
 and parasitics estimated from placement up to run P3, and with the built
 clock trees and global-route parasitics from run G1 on. Hold is at the fast
 corner from run G1 on. Overflow and DRC are blank until a run reaches global
-and detailed routing. The sign-off runs (F1 to F11, R1 to R3) give the sign-off
+and detailed routing. The sign-off runs (F1 to F11, R1 to R5) give the sign-off
 command's worst figures over its modes; runs G7, G8 and E1 to E5 the flow's
 own timing on extracted parasitics with both scan controls free; run E6 the
 flow's extraction timed with the sign-off command's functional constraints;
@@ -492,6 +492,26 @@ parasitics.
      -
      - 56%
      - Release 1.0
+   * - R4
+     - ``964d380``
+     - ``make signoff`` once from a clean clone with an empty build folder
+     - +0.15
+     - 0
+     - +0.023
+     - 0
+     - clean; 0 router violations, 0 antenna nets
+     - 56%
+     - Runs R4 and R5
+   * - R5
+     - ``5f46f53``
+     - ``make signoff`` once from a clean clone with an empty build folder, the release run
+     - +0.15
+     - 0
+     - +0.023
+     - 0
+     - clean; 0 router violations, 0 antenna nets
+     - 56%
+     - Runs R4 and R5
    * - P4
      - after ``6aadc0a``
      - detailed placement, CI steps side by side
@@ -618,3 +638,11 @@ verdicts.
      - after ``6c93651``
      - no sign-off (``--only``); antenna and slack pass, electrical fails
      - setup +0.035 ns, hold +0.033 ns fast; the slew of run R3 is gone; ``captured[29]`` 301 fF (limit 300)
+   * - every check, ``make signoff`` once from a clean clone with an empty build folder (run R4)
+     - ``964d380``
+     - SIGNOFF FAIL, 28 checks pass (lock included); electrical fails only on its stale pending row; frozen, rebuilt, levels, faults and record not applicable
+     - setup +0.153 ns func, +0.165 ns bist; hold +0.023 ns fast; no slew, capacitance or fanout pin over; DRC clean, LVS match; drop 9.01 mV (0.75%); run R2's figures to the last digit
+   * - every check, ``make signoff`` once from a clean clone with an empty build folder (run R5, the release run)
+     - ``5f46f53``
+     - SIGNOFF PASS, 29 checks pass (lock included); frozen, rebuilt, levels, faults and record not applicable
+     - setup +0.153 ns func, +0.165 ns bist; hold +0.023 ns fast; no slew, capacitance or fanout pin over; DRC clean, LVS match; drop 9.01 mV (0.75%); the same layout as run R4, and run R2's figures

@@ -9,93 +9,87 @@ and leave on a 96-bit AXI4-Stream at 115 MHz. The block is one flat macro in
 IHP SG13G2 with ten 512 x 64 single-port SRAMs as line buffers, an AXI4-Lite
 register file, March C- memory BIST, an IEEE 1149.1 TAP and full scan.
 
-![Routed layout](runs/release_1_0/layout.png)
+![Routed layout](runs/release_1_0_r5/layout.png)
 
-The picture shows the routed layout of run R3, the release run of commit
-`d6f9823`: the SRAM column on the east edge in five facing pairs, the
+The picture shows the routed layout of run R5, the release run of commit
+`5f46f53`: the SRAM column on the east edge in five facing pairs, the
 channel cells between them, and the logic band to the west in data-flow
 order (gain merge at the top, white reconstruction, color reconstruction,
 and the register file, TAP and MBIST along the south edge).
 
 ## Status
 
-Release 1.0 is **not signed off**. Its release run, R3, is `make signoff`
-once from a clean clone of commit `d6f9823` with an empty build folder
-(3 hours 14 minutes to the GDS and about 85 minutes more for the sign-off command, on 15 cores; the machine was replaced while the last own check, the strict antenna deck on a copy with no diodes, was running, so the run has no end time or exit status on record). The sign-off command gave `SIGNOFF FAIL meadowfoam (not signed off): 28 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults, record` on it:
-one net over the slew limit (3.005 ns at `u_raw_linebuf/u_lg_even/u_sram/wire2869/A`,
-driven by an `sg13g2_o21ai_1`, limit 2.507 ns) and one flip-flop over
-the capacitance limit (`u_merged_linebuf/u_lower_even/captured[29]`,
-301.1 fF, limit 300), the same in all three modes. Every other check passes: the lock check (the clone lay beside the locked limits), DRC with no marker, LVS, routing, antenna, clocks, slack (setup +0.035 ns, hold +0.033 ns), IR drop (9.01 mV, 0.75%) and the rest.
-Since electrical failed, `signoff run --release` was not run.
+Release 1.0 is **signed off**. Its release run, R5, is `make signoff` once
+from a clean clone of commit `5f46f53` with an empty build folder, on 15
+cores: 1 hour 33 minutes to the GDS and 2 hours 5 minutes in all. The
+sign-off command gave `SIGNOFF PASS meadowfoam: 29 passed; not applicable:
+frozen, rebuilt, levels, faults, record` on it, the lock check among the
+passes (the clone lay beside the locked limits), and `signoff run
+signoff/meadowfoam.toml --release` on the same build folder then gave
+`SIGNOFF PASS meadowfoam: 30 passed; not applicable: frozen, rebuilt,
+levels, faults`. Every own check passes but the listed scan shift with
+`tck` half a period late, so `make signoff` ends with exit status 2.
 
-Run R3 did not repeat run R2, the end-to-end run of commit `3d68c14` that
-gave `SIGNOFF PASS meadowfoam: 28 passed` in one build folder made in three
-goes. Both are the same up to detailed placement; the clock-tree stage's
-mirroring step then differed by one cell (28,998 cells mirrored against
-28,999), so that every later stage of run R3 worked on a layout of its own,
-and its repair rounds met two pins that run R2's did not. The Release 1.0
-record (`runs/release_1_0/record.rst`) gives the run, its figures against
-run R2's, and the two trials made since:
+Run R4, the same build from commit `964d380`, came first: every check
+passed on its layout but electrical, which failed only because the pending
+row for the capacitance class found nothing over the limit. Commit
+`5f46f53` removed that row and nothing else. Runs R4 and R5 made the same
+layout, database for database, with sign-off figures equal to run R2's
+(commit `3d68c14`) to the last digit; the design-rule fixes written after run R3 did not act in them (Runs R4 and
+R5 record, section 4, in `runs/release_1_0_r5/record.rst`).
 
-- The design-rule pass of the repair rounds left a logic cell with no larger
-  size over the slew limit. It now puts an `sg13g2_buf_8` beside such a
-  driver, and both rounds share one pass (`flow/scripts/eco_sizing.tcl`).
-  Trial E15 ran the rounds so on run R3's ECO database: the slew is gone,
-  and its partial sign-off F11 passes slack (+0.035 ns setup, +0.033 ns
-  hold) and antenna. `captured[29]` still reads 301 fF there, since the
-  last round's routing moves it over the limit again.
-- Trial E16 judged pins 5% inside the limits in the last round; it flagged
-  138 pins, 117 of them capture flip-flops with no larger size, and was
-  stopped. The capacitance class stays open (below).
-
-Figures in the table come from run R3 and its own checks unless the row
+Figures in the table come from run R5 and its own checks unless the row
 names another run. The RTL is frozen at commit `af1116f`: `rtl/` has not
 changed since.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 2 pixels a clock | 2.0 pixels a clock | bench `workload`, run R3 |
-| Latency beyond four line times | at most 40 clocks, same every frame | 31 clocks, same every frame | bench `workload`, run R3 |
-| Color reconstruction, window to RGB | at most 12 clocks | 11 clocks, on the bench's own instance of `color_recon` | bench `workload`, run R3 |
-| Testbench runs on RTL | all pass | 14 of 14 bench items pass | run R3 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 in control (the sign-off command's draw) | run R3 |
-| Line and branch coverage | 90% | 98.5% of lines, 96.1% of branches | run R3 |
-| Logic cells | about 50,000 (ceiling 64,000) | 53,717 cells after synthesis (`synth_cells`) | run R3 |
-| Die | fixed at RTL freeze | 1,831.20 x 2,570.40 um (4,706,916 um2), core 1,811.04 x 2,540.16 um | run R3 |
-| Utilization | 53% at floorplan | 53.0% at floorplan, 56.3% after the repair stages | run R3 |
-| Global route overflow | none | 0 in both passes of the global route stage and in the incremental routes of the three repair stages | run R3 |
-| Detailed route and antennas | no violations | no router violations; no net over the antenna ratio | run R3 |
-| DRC and LVS | no marker, no mismatch | DRC clean, no marker (the command does not check density), LVS match | run R3 |
-| Setup, slow corner, extracted | not negative | `func` +0.035 ns, `bist` +0.035 ns, `shift` +0.332 ns | run R3 |
-| Hold, every corner, extracted | not negative | +0.033 ns at the fast corner (`func`, `bist` and `shift`); +0.053 ns typical, +0.094 ns slow | run R3 |
-| Slew, capacitance and fanout | within the Liberty and SDC limits | **not met**: 2 pins on one net over the slew limit (3.005 ns at `u_raw_linebuf/u_lg_even/u_sram/wire2869/A`, limit 2.507) and 1 over the capacitance limit (`u_merged_linebuf/u_lower_even/captured[29]`, 301.1 fF, limit 300); no pin over the fanout limit. Trial E15 (run F11) on run R3's ECO database clears the slew; the capacitance pin stays at 301 fF | run R3, run F11 |
-| Clock-pin slew, typical corner | at most 150 ps | met on every register clock pin | run R3 |
-| Peak power, typical corner | (plan: 136 mW) | 195.0 mW workload (27.7 mW of it clock tree), 143.3 mW MBIST | `make peak-power`, run R3 |
-| Static IR drop at 1.25 times peak | 24 mV a rail | workload 10.23 mV VDD, 11.41 mV VSS; MBIST 6.21 and 6.96 mV | `make ir-check`, run R3 |
-| Static IR drop at the workload's power | locked limit | 9.01 mV on VSS (0.75%, limit 1.6%) and 8.13 mV on VDD at 180.5 mW | run R3 |
-| Grid current density | under 70% of the DC limit | workload: Metal1 67.3% (VDD) and 54.7% (VSS), every other layer under 25%; MBIST: every layer under 37%; both pass | `make ir-check`, run R3 |
-| Current through one supply tap at 1.25 times peak | (integration notes, section 4) | at most 63.70 mA on VDD and 66.17 mA on VSS | `make tap-currents`, run R3 |
-| Skew between the `clk` and `axil_aclk` pins | (integration notes, section 2) | `axil_aclk` at most 0.138 ns later and 0.291 ns earlier than `clk` (fast-corner hold) | `make clock-pair-skew`, run R3 |
-| `clk` insertion delay and skew, slow corner | 2.5 ns and 0.4 ns (aim) | 3.34 ns and 0.849 ns (`axil_aclk` 3.44 ns and 0.028 ns); run R2 had 0.542 ns | `make clock-report`, run R3 |
-| Scan shift through eight chains | pass | pass, chains of 1,101 and 1,102, `scan_enable` high at every clock edge; the cut-chain and dropped-enable copies fail | `make check-scan`, run R3 |
-| Scan shift at the stated clock port skew, both orders | pass | pass in both orders at the stated 10 ns; with `tck` half a period late chain 0 shifts 1,101 of 1,102 and fails (listed) | `make check-scan-offset`, `check-scan-offset-stated-reverse`, run R3 |
-| MBIST on the final netlist | pass on every macro, planted faults reported exactly | pass on all ten; the planted faults set exactly bits 0, 5 and 9 | `make check-mbist`, `check-mbist-fault`, run R3 |
-| No control output unknown after each reset | pass | pass, and the damaged copy fails | `make check-resets`, run R3 |
-| Antenna, the kit's deck with no diode counted through upper metal | no gate above 220 (limit 200; the sign-off command's notes on closing let up to 220 stand on this deck) | pass: no gate above 220; 6 gates on 3 nets between 200.1 and 208.9 stand; its fault run on a copy with no diodes had not ended when the machine was replaced, so that run of it has no verdict | `make check-antenna-strict`, run R3 |
-| CI (`make ci`, clean clone, empty HOME) | under 20 minutes | passed in 1,064 s (17 min 44 s) at commit `d59f291` | commit `d59f291` |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL meadowfoam (not signed off): 28 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults, record; run R2 (commit `3d68c14`, one build folder in three goes) gave SIGNOFF PASS with 28 checks | run R3 |
+| Throughput | 2 pixels a clock | 2.0 pixels a clock | bench `workload`, run R5 |
+| Latency beyond four line times | at most 40 clocks, same every frame | 31 clocks, same every frame | bench `workload`, run R5 |
+| Color reconstruction, window to RGB | at most 12 clocks | 11 clocks, on the bench's own instance of `color_recon` | bench `workload`, run R5 |
+| Testbench runs on RTL | all pass | 14 of 14 bench items pass | run R5 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 in control (the sign-off command's draw) | run R5 |
+| Line and branch coverage | 90% | 98.5% of lines, 96.1% of branches | run R5 |
+| Logic cells | about 50,000 (ceiling 64,000) | 53,717 cells after synthesis (`synth_cells`) | run R5 |
+| Die | fixed at RTL freeze | 1,831.20 x 2,570.40 um (4,706,916 um2), core 1,811.04 x 2,540.16 um | run R5 |
+| Utilization | 53% at floorplan | 53.0% at floorplan, 56.3% after the repair stages (62,210 cells placed) | run R5 |
+| Global route overflow | none | 0 in both passes of the global route stage and in the incremental routes of the repair stages | run R5 |
+| Detailed route and antennas | no violations | no router violations; no net over the antenna ratio | run R5 |
+| DRC and LVS | no marker, no mismatch | DRC clean, no marker (the command does not check density), LVS match | run R5 |
+| Setup, slow corner, extracted | not negative | `func` +0.153 ns, `bist` +0.165 ns, `shift` +0.349 ns | run R5 |
+| Hold, every corner, extracted | not negative | +0.023 ns at the fast corner (`func` and `bist`; `shift` +0.039 ns); +0.070 ns typical, +0.126 ns slow | run R5 |
+| Slew, capacitance and fanout | within the Liberty and SDC limits | met: no pin over; the closest are 2.476 ns of 2.507 (slew) and 63.82 fF of 64 at an SRAM output (capacitance) | run R5 |
+| Clock-pin slew, typical corner | at most 150 ps | 83.6 ps at most, on every register clock pin | run R5 |
+| Peak power, typical corner | (plan: 136 mW) | 195.1 mW workload (27.7 mW of it clock tree), 143.4 mW MBIST | `make peak-power`, run R5 |
+| Static IR drop at 1.25 times peak | 24 mV a rail | workload 10.24 mV VDD, 11.41 mV VSS; MBIST 6.21 and 6.96 mV | `make ir-check`, run R5 |
+| Static IR drop at the workload's power | locked limit | 9.01 mV on VSS (0.75%, limit 1.6%) and 8.13 mV on VDD at 180.5 mW | run R5 |
+| Grid current density | under 70% of the DC limit | workload: Metal1 67.2% (VDD) and 55.9% (VSS), every other layer under 25%; MBIST: every layer under 37%; both pass | `make ir-check`, run R5 |
+| Current through one supply tap at 1.25 times peak | (integration notes, section 4) | at most 63.71 mA on VDD and 66.19 mA on VSS | `make tap-currents`, run R5 |
+| Skew between the `clk` and `axil_aclk` pins | (integration notes, section 2) | `axil_aclk` at most 0.138 ns later and 0.326 ns earlier than `clk` (fast-corner hold) | `make clock-pair-skew`, run R5 |
+| `clk` insertion delay and skew, slow corner | 2.5 ns and 0.4 ns (aim) | **not met**: 3.33 ns and 0.542 ns (`axil_aclk` 3.44 ns and 0.023 ns) | `make clock-report`, run R5 |
+| Scan shift through eight chains | pass | pass, chains of 1,101 and 1,102, `scan_enable` high at every clock edge; the cut-chain and dropped-enable copies fail | `make check-scan`, run R5 |
+| Scan shift at the stated clock port skew, both orders | pass | pass in both orders at the stated 10 ns; with `tck` half a period late chain 0 shifts 1,101 of 1,102 and fails (listed) | `make check-scan-offset`, `check-scan-offset-stated-reverse`, run R5 |
+| MBIST on the final netlist | pass on every macro, planted faults reported exactly | pass on all ten; the planted faults set exactly bits 0, 5 and 9 | `make check-mbist`, `check-mbist-fault`, run R5 |
+| No control output unknown after each reset | pass | pass, and the damaged copy fails | `make check-resets`, run R5 |
+| Antenna, the kit's deck with no diode counted through upper metal | no gate above 220 (limit 200; the sign-off command's notes on closing let up to 220 stand on this deck) | pass: no gate above 220; 10 gates between 200.3 and 210.1 stand; the copy with no diodes fails (229 gates above 220) | `make check-antenna-strict`, run R5 |
+| Hand-off views | built from the signed-off database, checked against it | 18 views, the SDC of each mode at each corner among them; the damaged view fails | `make views`, run R5 |
+| CI (`make ci`, clean clone, empty HOME) | under 20 minutes | passed in 442 s (7 min 22 s) at commit `964d380`, on the machine of runs R4 and R5; commit `5f46f53` changed only `signoff/pending` | commit `964d380` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS meadowfoam: 29 passed; not applicable: frozen, rebuilt, levels, faults, record; with `--release`, SIGNOFF PASS meadowfoam: 30 passed | run R5 |
 
 ## Release 1.0
 
-Release 1.0 is **not signed off**. Its release run R3, `make signoff` once
-from a clean clone of commit `d6f9823` with an empty build folder, gave
-`SIGNOFF FAIL meadowfoam (not signed off): 28 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults, record`: electrical fails on one net over the slew limit and one
-flip-flop over the capacitance limit. `signoff run --release` was not run,
-since the release asks for it only after SIGNOFF PASS. The items still open,
-each with its figure, are listed under Open below; the first two keep the
-release from sign-off. The next step is one `make signoff` from a clean
-checkout of the current commit, whose repair rounds now mend the slew, and
-then `signoff run --release`.
+Release 1.0 is the commit `5f46f53`, signed off on run R5: `make
+signoff` once from a clean clone of it with an empty build folder gave
+`SIGNOFF PASS meadowfoam: 29 passed`, and `signoff run
+signoff/meadowfoam.toml --release` on that build folder gave `SIGNOFF PASS
+meadowfoam: 30 passed; not applicable: frozen, rebuilt, levels, faults`.
+The release's DRC note says the kit's extra rules were not run at this
+size. Later commits change documents only and touch nothing that `make
+signoff` builds or checks. The items still open, each with its figure, are
+listed under Open below: the `clk` tree's aim, the listed scan shift with
+`tck` half a period late, two design-rule fixes never exercised by a clean
+run, a flow that does not always repeat from the tree stage, and thin
+margins.
 
 ## Layout of the repository
 
@@ -134,7 +128,7 @@ SIGNOFF PASS from `signoff run signoff/meadowfoam.toml` counts as signed off.
 | `make resize` | the second repair round on the ECO stage's routed database, on its own extraction: design rules by sizing drivers up (an `sg13g2_buf_8` only beside an SRAM output or a logic driver with no larger size over the slew limit, or ahead of the far loads of a net over the fanout limit; `flow/scripts/eco_sizing.tcl`, shared with `make touch`), setup by sizing and pin swaps with a 0.2 ns margin and an `sg13g2_buf_4` beside each weak driver of a long wire on a near-critical path, and hold repair; then the changed cells' nets are routed again with antenna rounds |
 | `make touch`, `make touch2` | design rules once more on the second round's routed and extracted database, with the same moves (a logic driver with no larger size over the capacitance limit gets its far side's loads behind a buffer halfway to them), and a second time on the first pass's routed database; nothing is rerouted when nothing is over a limit |
 | `make views` | hand-off views in `build/views/`: netlists, LEF abstract, SPEF, Liberty and the SDC of each mode at the slow, typical and fast corners, each corner in a session of its own |
-| `make signoff` | everything above from a clean checkout, `signoff run` and, beside it, the own scripts, with a verdict for each; outside CI, 3 hours 14 minutes to the GDS and about 85 more for the sign-off command on 15 cores shared with trials (run R3; the own checks beside it took longer and were cut off by the machine's replacement, section 6 of the Release 1.0 record) |
+| `make signoff` | everything above from a clean checkout, `signoff run` and, beside it, the own scripts in three groups, with a verdict for each; outside CI, 1 hour 40 minutes to the GDS and 2 hours 12 minutes in all on 15 cores (run R4; run R3 took 3 hours 14 minutes to the GDS on another machine, beside trials) |
 | `make image`, `make congestion`, `make layout-image` | placement picture, congestion map and layout picture |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make check-resets`, `check-scan`, `check-scan-offset`, `check-scan-offset-stated-reverse`, `check-mbist` | the project's own checks, each with a `-fault` variant that must fail (`check-scan-enable-fault` for the shift's enable assertion) |
@@ -149,48 +143,38 @@ when the content of its inputs changes.
 
 ## Open
 
-- Electrical, slew (run R3, fixed in the flow, not yet in a clean run): one
-  net at 3.005 ns against 2.507, driven by an `sg13g2_o21ai_1`, which the
-  repair rounds left because it has no larger size. They now put an
-  `sg13g2_buf_8` beside such a driver; trial E15 on run R3's ECO database
-  clears it (run F11).
-- Electrical, capacitance (`signoff/pending`): a flip-flop that the last
-  repair round does not touch goes just over 300 fF once the round's
-  changes are routed (`captured[29]`, 301.1 fF in run R3, 301 fF in trial
-  E15; `captured[61]`, 301.5 fF in trial E13). Since commit `d59f291` the
-  design-rule pass keeps such a driver's near loads and puts its loads on
-  the far load's side behind an `sg13g2_buf_8` halfway to their centre,
-  and a second pass (stage `5_6_touch`) takes what the first pass's own
-  routing moved over a limit. On trial T4's placement (a clean clone of
-  commit `87ce986`, stopped at the tree stage when the session ended) the
-  split takes `captured[29]` from 215 fF to 124 fF on the flip-flop and
-  106 fF on the buffer, with placement estimates; neither change has run
-  on a routed database, and no clean run has had them.
-- Commit `d59f291` also writes the hand-off SDC of each mode at each corner
-  in a session of its own and the timing models without the ports' driving
-  cell, and runs the own checks of `make signoff` in three groups side by
-  side; none of these has run on a routed database yet.
-- Runs do not repeat from the clock-tree stage on: its mirroring step
-  mirrored 29,000, 28,999 and 28,998 cells in runs R1, R2 and R3 from the
-  same placement and thread count. Runs R1 and R2 still met at the
-  global-route stage; run R3 did not, so a release run is a new draw of
-  every stage after placement.
-- The `clk` tree has 3.34 ns of insertion delay and 0.849 ns of skew among
-  the registers at the slow corner (own clock report, run R3; 0.542 ns in
-  run R2) against an aim of 2.5 and 0.4 ns, after three attempts. The
-  color reconstruction's window registers sit behind two clock gates in
-  series, and the latency balancer delays every other branch to that depth
-  (Release 1.0 record, section 7); the remedy, one gate level, is an RTL
-  change that no failing check calls for. Why run R3's skew exceeds run
-  R2's was not analysed.
-- Margins at sign-off are thin in places: setup +0.035 ns at the slow corner and hold +0.033 ns at the fast corner (run R3). The repair rounds
-  judge design rules at the exact limits.
+- The `clk` tree has 3.33 ns of insertion delay and 0.542 ns of skew among
+  the registers at the slow corner (own clock report, run R5; 0.849 ns in
+  run R3) against an aim of 2.5 and 0.4 ns, after three attempts
+  (`signoff/pending`, `clock_tree`). The color reconstruction's window
+  registers sit behind two clock gates in series, and the latency balancer
+  delays every other branch to that depth (Release 1.0 record, section 7);
+  the remedy, one gate level, is an RTL change that no failing check calls
+  for. Why run R3's skew exceeded run R2's was not analysed.
+- The two design-rule fixes written after run R3 did not act in runs R4
+  and R5, whose layout has neither case: an `sg13g2_buf_8`
+  beside a logic driver with no larger size over the slew limit (shown on
+  run R3's ECO database only, trial E15 and run F11), and the split of
+  such a driver's far loads behind a buffer over the capacitance limit
+  (shown with placement estimates on trial T4 only, never on a routed
+  database). The second design-rule pass, stage `5_6_touch`, ran in both
+  runs and found nothing to repair.
+- Runs do not always repeat from the clock-tree stage on: its mirroring
+  step mirrored 29,000, 28,999, 28,998, 28,999 and 28,999 cells in runs R1
+  to R5 from the same placement and thread count. Runs R4 and R5 made
+  the same layout, with run R2's sign-off figures to the last digit; run R3
+  made another, which failed electrical. A release
+  run is therefore a new draw of every stage after placement.
+- Margins at sign-off are thin in places: hold +0.023 ns at the fast
+  corner and setup +0.153 ns at the slow corner (run R5). The repair rounds
+  judge design rules at the exact limits, and the closest pins stand at
+  2.476 ns of 2.507 (slew) and 63.82 fF of 64 (an SRAM output).
 - Every flow stage before the ECO stage loads the slow and fast corners in
   one session, and the port budgets then count from a register clocked
   0.2 ns before the slow corner's mean (run F5). The ECO stages resolve
   the budgets one corner at a time.
 - The ECO stages time `func` alone (setup with both scan controls low).
-  Hold and setup in `shift` and `bist` pass in run R3 without having been
+  Hold and setup in `shift` and `bist` pass in run R5 without having been
   repaired in those modes.
 - The TAP's falling-edge flip-flop heads scan chain 0, so `tck` may lag the
   earliest clock port by at most 11.7 ns in shift. The stated skew (10 ns,
