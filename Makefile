@@ -19,7 +19,7 @@ FLOW_SDC  := constraints/clocks_func.sdc constraints/ports_func.sdc constraints/
 COMMON    := flow/scripts/load.tcl $(FLOW_SDC)
 
 .PHONY: check-clock-pair-window check-clock-pair-window-fault
-.PHONY: all synth floorplan global place cts groute route eco resize touch touch2 fix final gds layout-image views views-fault image congestion check-floorplan check-floorplan-fault bench function coverage early ci signoff clean clock-pair-skew clock-pair-skew-fault tap-currents tap-currents-fault FORCE
+.PHONY: all synth floorplan global place cts groute route eco resize touch touch2 fix touch3 final gds layout-image views views-fault image congestion check-floorplan check-floorplan-fault bench function coverage early ci signoff clean clock-pair-skew clock-pair-skew-fault tap-currents tap-currents-fault FORCE
 
 all: place image
 
@@ -91,12 +91,14 @@ $(eval $(call stage,5_3_eco,$(FLOW_DIR)/5_2_route.odb,flow/scripts/eco.tcl,flow/
 $(eval $(call stage,5_4_resize,$(FLOW_DIR)/5_3_eco.odb,flow/scripts/eco_resize.tcl,flow/scripts/eco_common.tcl flow/scripts/eco_sizing.tcl $(ECO_INPUTS)))
 $(eval $(call stage,5_5_touch,$(FLOW_DIR)/5_4_resize.odb,flow/scripts/eco_touch.tcl,flow/scripts/eco_common.tcl flow/scripts/eco_sizing.tcl $(ECO_INPUTS)))
 $(eval $(call stage,5_6_touch,$(FLOW_DIR)/5_5_touch.odb,flow/scripts/eco_touch2.tcl,flow/scripts/eco_touch.tcl flow/scripts/eco_common.tcl flow/scripts/eco_sizing.tcl $(ECO_INPUTS)))
-$(eval $(call stage,6_final,$(FLOW_DIR)/5_6_touch.odb,flow/scripts/final.tcl))
-
-# Repeaters on long nets and setup by sizing, on the routed database of
-# the last design-rule pass. It is not in the chain to the GDS: it has run
-# once, on run R6's database (trial F12).
+# Repeater chains on long nets, a later clock at registers that capture a
+# path under the setup target, and setup repair by sizing, on the routed
+# database of the last design-rule pass
 $(eval $(call stage,5_7_fix,$(FLOW_DIR)/5_6_touch.odb,flow/scripts/eco_fix.tcl,flow/scripts/eco_common.tcl flow/scripts/eco_sizing.tcl $(ECO_INPUTS)))
+# A third design-rule pass on the routed database of stage 5_7_fix, which
+# changes and routes only what that stage's routing moved over a margin
+$(eval $(call stage,5_8_touch,$(FLOW_DIR)/5_7_fix.odb,flow/scripts/eco_touch3.tcl,flow/scripts/eco_touch.tcl flow/scripts/eco_common.tcl flow/scripts/eco_sizing.tcl $(ECO_INPUTS)))
+$(eval $(call stage,6_final,$(FLOW_DIR)/5_8_touch.odb,flow/scripts/final.tcl))
 
 floorplan: $(FLOW_DIR)/2_6_pdn.odb
 global: $(FLOW_DIR)/3_1_global.odb
@@ -110,6 +112,7 @@ resize: $(FLOW_DIR)/5_4_resize.odb
 touch: $(FLOW_DIR)/5_5_touch.odb
 touch2: $(FLOW_DIR)/5_6_touch.odb
 fix: $(FLOW_DIR)/5_7_fix.odb
+touch3: $(FLOW_DIR)/5_8_touch.odb
 final: $(FLOW_DIR)/6_final.odb
 
 # -----------------------------------------------------------------------------

@@ -430,6 +430,34 @@ limit, so a larger size does not reduce a capacitance. A logic driver over
 270 fF keeps its near loads and drives the far ones through an
 ``sg13g2_buf_8`` placed halfway to them.
 
+The last stage, ``5_7_fix``, works on the routed database of the last
+design-rule round and routes again only the nets that it changes:
+
+- a net over the slew margin whose loads lie more than 400 um from its
+  driver gets a chain of ``sg13g2_buf_8`` repeaters, each beside the nearest
+  load beyond 400 um of the one before (the BIST command nets run 2 mm
+  along the SRAM column, where the halfway point lies on a macro)
+- an antenna diode on a net over the capacitance margin that lies more than
+  50 um from every other pin of its net is moved beside the net's driver (a
+  round that puts a net's far loads behind a buffer leaves their diodes on
+  the driver's net, and their wire with them), and the design-rule round
+  runs once more
+- every register that captures a path under +0.36 ns of setup at the slow
+  corner, in any mode, is clocked later through a delay cell
+  (``sg13g2_buf_2``, ``sg13g2_dlygate4sd1_1`` or ``sg13g2_dlygate4sd2_1``)
+  between its leaf and its clock pin, where hold at each of its inputs
+  keeps +0.05 ns and the paths that it launches keep +0.36 ns with the
+  cell's delay; a scan data input whose hold would then fall under the
+  margin gets a delay cell of the same kind ahead of it
+- setup repair by sizing and pin swaps, to +0.36 ns
+
+A later capture clock is skew within one clock, not an exception: the
+sign-off command times every such path at every corner as it stands. A
+third design-rule pass, stage ``5_8_touch``, then takes that stage's routed
+database as the second pass takes the first's, since the stage's own
+routing can move a net that it did not change over a margin (in trial F16,
+an SRAM output went from under 57.6 fF to 58.1 fF).
+
 6 Test
 ======
 

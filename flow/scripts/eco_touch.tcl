@@ -23,7 +23,8 @@
 # started and 301.1 fF once its two changes were routed, and trial E15 gave
 # the same. A second pass (stage 5_6_touch, eco_touch2.tcl) therefore takes
 # this stage's routed database the same way; it changes and routes only what
-# this stage's routing moved over a limit.
+# this stage's routing moved over a limit. A third pass (stage 5_8_touch,
+# eco_touch3.tcl) does the same after stage 5_7_fix (eco_fix.tcl).
 
 source flow/scripts/eco_common.tcl
 source flow/scripts/eco_sizing.tcl
@@ -31,9 +32,9 @@ source flow/scripts/eco_sizing.tcl
 if {![info exists touch_pass]} {
   set touch_pass 1
 }
-set touch_stage  [dict get {1 5_5 2 5_6} $touch_pass]
-set touch_input  [dict get {1 5_4_resize 2 5_5_touch} $touch_pass]
-set touch_prefix [dict get {1 touch 2 touch2} $touch_pass]
+set touch_stage  [dict get {1 5_5 2 5_6 3 5_8} $touch_pass]
+set touch_input  [dict get {1 5_4_resize 2 5_5_touch 3 5_7_fix} $touch_pass]
+set touch_prefix [dict get {1 touch 2 touch2 3 touch3} $touch_pass]
 
 load_routed ${touch_stage}_before $build_dir/$touch_input.odb
 

@@ -4,7 +4,7 @@
 # =============================================================================
 
 source flow/scripts/load.tcl
-read_db $build_dir/5_6_touch.odb
+read_db $build_dir/5_8_touch.odb
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]

@@ -200,10 +200,11 @@ SIGNOFF PASS from `signoff run signoff/meadowfoam.toml` counts as signed off.
 | `make synth` | ORFS synthesis to `build/flow/1_synth.v` |
 | `make place` | floorplan, macros, pins, regions, scan, power grid, global placement, the spare cell clusters (`make spares`, stage `3_1_spares`) and detailed placement |
 | `make cts`, `make groute` | clock trees with timing repair, then global routing with repair on its parasitics |
-| `make route`, `make final`, `make gds` | detailed routing and filler cells, then the ECO stage and its two further rounds, the final database, DEF, netlist and SPEF in `build/final/`, and the GDS |
+| `make route`, `make final`, `make gds` | detailed routing and filler cells, then the ECO stage and the five stages after it, the final database, DEF, netlist and SPEF in `build/final/`, and the GDS |
 | `make eco` | the ECO stage on the routed database: the three sign-off modes timed together at the slow and fast corners, each mode's port budgets resolved one corner at a time, design-rule repair to 90% of each slew and capacitance limit (no `sg13g2_buf_1`), setup repair, and hold repair to +0.05 ns in every mode with 0.25 ns more uncertainty on the `clk` and `axil_aclk` crossings, on parasitics extracted in a session of its own; legalization of the changed cells alone, an incremental route of the changed nets, and antenna repair in up to six rounds |
 | `make resize` | the second repair round on the ECO stage's routed database, on its own extraction: design rules to the same 90% margins by sizing drivers up (an `sg13g2_buf_8` beside an SRAM output over 57.6 fF or a logic driver with no larger size over the slew margin, or ahead of the far loads of a net over the fanout limit; `flow/scripts/eco_sizing.tcl`, shared with `make touch`), setup by sizing and pin swaps with a 0.2 ns margin and an `sg13g2_buf_4` beside each weak driver of a long wire on a near-critical path, and hold repair to +0.05 ns in every mode; then the changed cells' nets are routed again with antenna rounds |
-| `make fix` | repeater chains along nets over the slew margin and setup repair by sizing and pin swaps alone, on the last pass's routed database (stage `5_7_fix`); not in the chain to the GDS, run once as trial F12 |
+| `make fix` | stage `5_7_fix` on the last pass's routed database: repeater chains along nets over the slew margin whose loads lie over 400 um from the driver, antenna diodes stranded more than 50 um from the rest of a net over the capacitance margin moved beside its driver, the design-rule pass once more, a delay cell ahead of the clock pin of each register that captures a path under +0.36 ns of setup (the flow's view) where its hold and launch slacks leave room (with one ahead of its scan input where that input's hold needs it), and setup repair by sizing and pin swaps to +0.36 ns |
+| `make touch3` | stage `5_8_touch`: the design-rule pass of `make touch` on the routed database of `make fix`, whose database `make final` reads |
 | `make touch`, `make touch2` | design rules and hold once more on the second round's routed and extracted database, with the same moves and margins (a logic driver over 90% of the capacitance limit gets its far side's loads behind a buffer halfway to them), and a second time on the first pass's routed database; nothing is rerouted when nothing is over a margin |
 | `make views` | hand-off views in `build/views/`: netlists, LEF abstract, SPEF, Liberty and the SDC of each mode at the slow, typical and fast corners, each corner in a session of its own |
 | `make signoff` | everything above from a clean checkout, `signoff run` and, beside it, the own scripts in four groups (the gate proof, clock pair window, tap currents and metal density among them), with a verdict for each; outside CI, 2 hours 20 minutes to the GDS on 15 cores beside other trials (run R6; run R4, idle, took 1 hour 40 minutes with release 1.0's shorter repair rounds) |
