@@ -11,8 +11,8 @@ Meadowfoam-DMS Integration Notes
 =======
 
 Meadowfoam-DMS (``meadowfoam``) is a flat hard block for the sensor's logic
-die, one per chip. It contains 53,717 cells after synthesis and 62,210
-placed cells after layout (run R5), with ten
+die, one per chip. It contains 53,860 cells after synthesis and 64,309
+placed cells after layout (run R7, release 1.1), with ten
 ``RM_IHPSG13_1P_512x64_c2_bm_bist`` macros, and runs from one 1.2 V supply
 (``VDD``, ``VSS``). The outline is fixed at 1,831.20 x 2,570.40 um; the LEF
 abstract gives it with every pin, and the pin file (``flow/meadowfoam.pins``)
@@ -51,7 +51,7 @@ and 0.26 ns. The crossing paths have a whole core period of setup.
 
 Table 2 gives the skew between the two pins that the block tolerates, from
 the worst slack of the paths between the two clocks (``make
-clock-pair-skew``, run R6, one corner a session on the hand-off views'
+clock-pair-skew``, run R7, one corner a session on the hand-off views'
 parasitics, in the ``func`` and ``bist`` modes): a later ``axil_aclk``
 takes from the hold slack of the paths from ``clk`` to ``axil_aclk`` and
 from the setup slack of the paths back, and an earlier one the other way
@@ -59,7 +59,7 @@ round. The slacks already allow for the constraints' clock uncertainty
 (0.26 ns for setup, 0.05 ns for hold) and for the block's own trees.
 ``make check-clock-pair-window`` fails when any bound is under 0.25 ns.
 
-.. table:: Table 2. Skew between ``clk`` and ``axil_aclk`` at the pins, run R6
+.. table:: Table 2. Skew between ``clk`` and ``axil_aclk`` at the pins, run R7
 
    ======================  ==============  ==========================================================================================================================
    ``axil_aclk``           Largest skew    Bound by
@@ -69,9 +69,10 @@ round. The slacks already allow for the constraints' clock uncertainty
    ======================  ==============  ==========================================================================================================================
 
 At the typical corner the bounds are 0.572 ns of lag and 0.608 ns of lead,
-and at the slow corner 0.406 ns of lag (``func``, setup back to ``clk`` at
+and at the slow corner 0.649 ns of lag (``func``, setup back to ``clk`` at
 ``u_stream_in/input_data[31]``) and 1.081 ns of lead. Release 1.0 allowed
-0.138 ns of lag and 0.326 ns of lead (run R5).
+0.138 ns of lag and 0.326 ns of lead (run R5), and run R6 the same fast
+corner bounds as run R7, with 0.406 ns of lag at the slow corner.
 
 The block's Liberty models hold arcs between ports and clock pins only, not
 the paths between the two clocks inside the block, so the chip's timing with
@@ -121,14 +122,15 @@ and ``VSS`` on the outer one (x = 1,791.12 to 1,811.12 um), at the heights
 of Table 4 above the south edge of the die. Table 4 also gives the current
 through each tap at 1.25 times both peak cases, with the five taps of a rail
 as the only sources (``make tap-currents`` on the solutions of ``make
-ir-check``, run R5); at the peak itself each current is 1.25 times smaller.
+ir-check``, run R7); at the peak itself each current is 1.25 times smaller.
 The solution gives each grid segment's current without its direction, so
 a tap's figure is the sum over the segments that cross its outline, an upper
-bound where current passes through: the ``VDD`` taps add up to 203.27 mA
-against a load of 203.16 mA in the workload case (149.40 against 149.32 mA
-with MBIST), the ``VSS`` taps to 211.82 and 155.67 mA.
+bound where current passes through: the ``VDD`` taps add up to 202.40 mA
+in the workload case and 147.88 mA with MBIST, the ``VSS`` taps to 210.91
+and 154.07 mA (run R5's ``VDD`` taps added up to 203.27 mA against a load
+of 203.16 mA).
 
-.. list-table:: Table 4. Supply taps and their current at 1.25 times peak, run R5
+.. list-table:: Table 4. Supply taps and their current at 1.25 times peak, run R7
    :header-rows: 1
 
    * - Tap
@@ -139,40 +141,40 @@ with MBIST), the ``VSS`` taps to 211.82 and 155.67 mA.
      - ``VSS``, MBIST
    * - South-east corner
      - 0 to 20
-     - 25.99 mA
-     - 25.19 mA
-     - 19.41 mA
-     - 18.76 mA
+     - 25.90 mA
+     - 25.08 mA
+     - 19.22 mA
+     - 18.55 mA
    * - One quarter
      - 632.6 to 652.6
-     - 63.71 mA
-     - 64.29 mA
-     - 46.75 mA
-     - 47.27 mA
+     - 63.24 mA
+     - 63.89 mA
+     - 46.14 mA
+     - 46.69 mA
    * - One half
      - 1,275.2 to 1,295.2
-     - 30.40 mA
-     - 28.94 mA
-     - 22.22 mA
-     - 21.18 mA
+     - 30.30 mA
+     - 28.86 mA
+     - 22.03 mA
+     - 21.00 mA
    * - Three quarters
      - 1,917.8 to 1,937.8
-     - 59.68 mA
-     - 66.19 mA
-     - 43.74 mA
-     - 48.50 mA
+     - 59.52 mA
+     - 65.97 mA
+     - 43.36 mA
+     - 48.05 mA
    * - North-east corner
      - 2,550.4 to 2,570.4
-     - 23.49 mA
-     - 27.20 mA
-     - 17.28 mA
-     - 19.96 mA
+     - 23.44 mA
+     - 27.11 mA
+     - 17.14 mA
+     - 19.78 mA
 
 Since the two pins of a height lie side by side, a chip strap on TopMetal2
 that runs east-west can reach only one rail's tap at a given height from
 one side: ``VSS`` from the east edge and ``VDD`` from the west, or the two
 rails at heights offset within the 20 um of the pins. The largest tap
-current, 66.19 mA (``VSS``, three quarters) at 1.25 times the workload
+current, 65.97 mA (``VSS``, three quarters) at 1.25 times the workload
 peak, needs at least 10 TopVia2 cuts under 70% of the kit's limit of 10 mA
 a cut. A full array over the 20 x 20 um overlap holds 100 cuts and keeps
 the via drop under 1 mV, and it should be used.
@@ -220,8 +222,8 @@ held low. The macros are covered by MBIST instead. Table 5 gives the modes.
    Capture      1               0                 the same 40 ns waveform
    ===========  ==============  ================  ============================================
 
-The chains hold 1,101 or 1,102 flip-flops each (8,814 in all, run R5,
-``make check-scan``), so a load or unload takes 1,102 shift clocks. They pass
+The chains hold 1,101 or 1,102 flip-flops each (8,814 in all, runs R5 and
+R7, ``make check-scan``), so a load or unload takes 1,102 shift clocks. They pass
 from ``tck`` to ``clk`` and from ``clk`` to ``axil_aclk`` through lockup
 latches, and the TAP's falling-edge flip-flop heads chain 0. The tester
 shifts at 25 MHz (40 ns) with one waveform on all three clock ports and
@@ -233,7 +235,7 @@ The chip may bring the tester clock to the three ports with up to 10 ns of
 skew at each crossing in the order ``tck``, ``clk``, ``axil_aclk`` (20 ns
 from ``tck`` to ``axil_aclk``), and with ``tck`` up to 10 ns after the
 earliest port in the reverse order. Both pass the shift simulation on the
-routed netlist (run R5). The reverse figure is bound by the head of chain
+routed netlist (runs R5 and R7). The reverse figure is bound by the head of chain
 0, which takes ``scan_in[0]`` on the falling edge of ``tck``: at the slow
 corner it allows 11.7 ns, and with ``tck`` half a period late chain 0
 shifts one bit short. Scan inputs and
@@ -315,46 +317,45 @@ Table 7 lists them.
 =============================
 
 Table 8 gives what the project's own checks measured on the release run
-(run R5: ``make signoff`` once from a clean checkout of commit ``5f46f53``
-with an empty build folder). The README gives the sign-off command's
-verdict on that run and lists what stays open.
+of release 1.1 (run R7: ``make signoff`` once from a clean checkout of
+commit ``6c372b0`` with an empty build folder). The README gives the
+sign-off command's verdict on that run, release 1.0's figures (run R5)
+beside them, and what stays open.
 
-The figures hold for run R5's layout. A rebuild of the same release on
-another machine of the same kind, from a clean checkout with an empty build
-folder, drew another layout from the clock-tree stage on and failed the
-sign-off command's electrical check on one SRAM output
+Release 1.0's figures hold for run R5's layout. A rebuild of that release
+on another machine of the same kind, from a clean checkout with an empty
+build folder, drew another layout from the clock-tree stage on and failed
+the sign-off command's electrical check on one SRAM output
 (``u_merged_linebuf/u_upper_even/u_sram/u_macro/A_DOUT[30]``, 64.19 fF
-against 64 fF). Its own checks gave run R5's verdicts. A chip team that
-rebuilds release 1.0 must therefore compare its databases with run R5's
-(SHA-256 in the README) and may not get a signed-off layout.
+against 64 fF). A chip team that rebuilds release 1.0 must therefore
+compare its databases with run R5's (SHA-256 in the README) and may not
+get a signed-off layout. Release 1.1's stages repeated from a clean
+checkout on this machine (run R7 drew run R6's databases up to
+``5_6_touch.odb``), and its repair leaves 10% below each slew and
+capacitance limit.
 
-Release 1.1's release run, R6, is not signed off (two nets fail the
-sign-off command's slack and electrical checks). Its figures stand beside
-release 1.0's in the README. On run R6 the peak power is 194.03 mW for the
-workload (clock tree 26.19 mW) and 141.73 mW for MBIST, the drop at 1.25
-times the workload peak 10.34 mV on ``VDD`` and 11.41 mV on ``VSS``, and the
-largest tap currents 63.17 mA (``VDD``) and 65.90 mA (``VSS``).
-
-.. table:: Table 8. Measured figures, run R5
+.. table:: Table 8. Measured figures, run R7
 
    ==============================================  =================================================================================
    Figure                                          Value
    ==============================================  =================================================================================
-   Peak power, typical corner, workload            195.06 mW (clock tree 27.73 mW, macros 88.00 mW)
-   Peak power, typical corner, MBIST on all ten    143.35 mW (clock tree 23.00 mW, macros 86.18 mW)
-   Static drop at 1.25 times the workload peak     10.24 mV on VDD, 11.41 mV on VSS, the five taps a rail as sources
-   Static drop at 1.25 times the MBIST peak        6.21 mV on VDD, 6.96 mV on VSS
-   Largest current in one grid segment             30.4 mA on VDD and 35.1 mA on VSS at 1.25 times the workload peak
-   Largest current through one tap                 63.71 mA on VDD and 66.19 mA on VSS at 1.25 times the workload peak (section 4)
-   ``clk`` insertion delay, slow corner            3.333 ns mean over 8,501 registers, 0.542 ns between earliest and latest
-   ``axil_aclk`` insertion delay, slow corner      3.442 ns mean over 202 registers, 0.023 ns spread
-   ``tck`` insertion delay, slow corner            0.600 ns mean over 113 registers, 0.041 ns spread
-   Skew between ``clk`` and ``axil_aclk`` pins     ``axil_aclk`` at most 0.138 ns later and 0.326 ns earlier (section 2)
+   Peak power, typical corner, workload            194.22 mW (clock tree 26.37 mW, macros 88.00 mW)
+   Peak power, typical corner, MBIST on all ten    141.88 mW (clock tree 21.49 mW, macros 86.18 mW)
+   Static drop at 1.25 times the workload peak     10.40 mV on VDD, 11.43 mV on VSS, the five taps a rail as sources
+   Static drop at 1.25 times the MBIST peak        6.09 mV on VDD, 6.81 mV on VSS
+   Largest current in one grid segment             30.3 mA on VDD and 34.8 mA on VSS at 1.25 times the workload peak
+   Largest current through one tap                 63.24 mA on VDD and 65.97 mA on VSS at 1.25 times the workload peak (section 4)
+   ``clk`` insertion delay, slow corner            3.445 ns mean over 8,501 registers, 0.781 ns between earliest and latest
+   ``axil_aclk`` insertion delay, slow corner      3.674 ns mean over 202 registers, 0.023 ns spread
+   ``tck`` insertion delay, slow corner            0.602 ns mean over 113 registers, 0.177 ns spread
+   Skew between ``clk`` and ``axil_aclk`` pins     ``axil_aclk`` at most 0.350 ns later and 0.353 ns earlier (section 2)
    ==============================================  =================================================================================
 
-The ``clk`` and ``axil_aclk`` register means differ by 0.109 ns at the slow
+The ``clk`` and ``axil_aclk`` register means differ by 0.229 ns at the slow
 corner, the imbalance that the block's two trees leave between the pins
-(section 2).
+(section 2). The ``clk`` spread includes 65 capture registers that the last
+stage clocks up to 0.37 ns later on purpose (specification, section 5.5),
+and the ``tck`` spread the TAP's ``tdo`` flip-flop, clocked 0.10 ns later.
 
 11 Port budgets by mode
 =======================
@@ -436,33 +437,34 @@ The block carries no metal fill. Table 11 gives the density of each metal
 layer of the routed GDS, over the whole block and in the densest and the
 least dense 800 x 800 um window on a 20 um step, as routed and after the
 kit's own fill script has been run on a copy (``make metal-density``, run
-R6). The SRAM macros' own shapes are counted. The kit's rules are a global
+R7). The SRAM macros' own shapes are counted. The kit's rules are a global
 density of 35% to 60% on Metal1 to Metal5 (Mn.j, Mn.k), 25% to 75% in every
 800 x 800 um window (MnFil.h, MnFil.k), and 25% to 70% on TopMetal1 (TM1.c,
 TM1.d). The window figures lie within 2.5 points of those of any window
 between the steps.
 
-.. table:: Table 11. Metal density, run R6
+.. table:: Table 11. Metal density, run R7
 
    ===========  ========  =============  ============  ==============  =============  ===================
    Layer        Block     Worst window   Least window  Block, filled   Worst, filled  Least window, filled
    ===========  ========  =============  ============  ==============  =============  ===================
-   Metal1       26.80%    34.48%         21.30%        27.91%          35.07%         21.71%
-   Metal2       17.40%    33.30%         6.90%         22.94%          35.34%         11.66%
-   Metal3       20.82%    38.33%         9.69%         24.02%          38.71%         12.17%
-   Metal4       20.69%    40.88%         6.12%         25.40%          43.44%         11.27%
-   Metal5       54.02%    72.40%         46.24%        56.27%          72.96%         47.44%
+   Metal1       26.81%    34.48%         21.32%        27.92%          35.07%         21.73%
+   Metal2       17.41%    33.34%         6.90%         22.92%          35.34%         11.67%
+   Metal3       20.83%    38.35%         9.70%         24.01%          38.71%         12.18%
+   Metal4       20.70%    40.90%         6.12%         25.40%          43.46%         11.27%
+   Metal5       54.03%    72.45%         46.24%        56.27%          72.97%         47.44%
    TopMetal1    21.15%    23.50%         19.65%        26.61%          29.26%         23.47%
    ===========  ========  =============  ============  ==============  =============  ===================
 
 Every maximum is met, as routed and after fill. The densest Metal5 window
-(72.40%, at 1,005.6 x 885.2 um) stays under the 75% of M5Fil.k, and the
-block's Metal5 (54.02%) under the 60% of M5.k. The kit's fill brings
+(72.45%, at 1,005.6 x 885.2 um) stays under the 75% of M5Fil.k, and the
+block's Metal5 (54.03%) under the 60% of M5.k. The kit's fill brings
 TopMetal1 over its minimum of 25% (TM1.c). Metal1 to Metal4 stay under
 their global minimum of 35% (Mn.j) and under the window minimum of 25%
 (MnFil.h) even after the kit's fill at its default spacing, and the least
 dense windows lie along the west and south edges. The chip's fill must
 therefore be denser than the kit's default on Metal1 to Metal4. Denser fill
-settings were not tried. On run R5's GDS the figures were within 0.2 points
-of these, and the kit's density deck (``run_drc.py --density_only``) gave
-the same block densities to two decimals and flagged the same minimums.
+settings were not tried. On run R6's GDS every figure was within 0.05
+points of these, and on run R5's within 0.2 points, where the kit's density
+deck (``run_drc.py --density_only``) gave the same block densities to two
+decimals and flagged the same minimums.

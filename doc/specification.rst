@@ -430,7 +430,7 @@ limit, so a larger size does not reduce a capacitance. A logic driver over
 270 fF keeps its near loads and drives the far ones through an
 ``sg13g2_buf_8`` placed halfway to them.
 
-The last stage, ``5_7_fix``, works on the routed database of the last
+The stage ``5_7_fix`` works on the routed database of the last
 design-rule round and routes again only the nets that it changes:
 
 - a net over the slew margin whose loads lie more than 400 um from its

@@ -542,6 +542,56 @@ parasitics.
      -
      - 55% of 4.60 mm2
      - CI Steps Side by Side
+   * - F13
+     - after ``5285b7e``
+     - stage ``5_7_fix`` on run R6's ``5_6_touch.odb``, later capture clocks to a +0.10 ns target; the flow's view after its routing
+     - +0.11
+     - 0
+     - +0.051
+     - 0
+     - 3 pins over a capacitance margin
+     - 57%
+     - Run R7, section 2
+   * - F14, F15
+     - after ``5285b7e``
+     - stage ``5_7_fix`` with a stranded antenna diode taken out, target +0.20 ns; the antenna repair after routing stopped with a segmentation fault in both
+     -
+     -
+     -
+     -
+     -
+     -
+     - Run R7, section 2
+   * - F16
+     - after ``5285b7e``
+     - stage ``5_7_fix`` (diode moved beside its driver, target +0.20 ns) and a third design-rule pass on run R6's database; sign-off command ``--only slack,electrical``
+     - +0.16
+     - 0
+     - +0.050
+     - 0
+     - no pin over a margin
+     - 57%
+     - Run R7, section 2
+   * - F17
+     - ``6c372b0`` (scripts as committed)
+     - as F16 with a +0.36 ns target; sign-off command ``--only slack,electrical``
+     - +0.23
+     - 0
+     - +0.050
+     - 0
+     - no pin over a margin
+     - 57%
+     - Run R7, section 2
+   * - R7
+     - ``6c372b0``
+     - ``make signoff`` once from a clean clone with an empty build folder, the release run of release 1.1
+     - +0.23
+     - 0
+     - +0.050
+     - 0
+     - clean; 0 router violations, 0 antenna nets
+     - 57%
+     - Run R7
 
 Own checks on the placed netlist are recorded in Own Checks on the Placed
 Netlist (runs C1 and C2): the reset X check and the netlist MBIST pass, the
@@ -674,3 +724,15 @@ verdicts.
      - ``5285b7e``
      - no sign-off (``--only``); electrical fails only on its pending row, which then matches nothing; slack open
      - setup -0.057 ns func on 2 endpoints; no slew, capacitance or fanout pin over
+   * - electrical, slack on trial F16 (stages ``5_7_fix`` and ``5_8_touch`` on run R6's database, +0.20 ns target)
+     - after ``5285b7e``, run R6's two pending rows taken out
+     - no sign-off (``--only``); both pass
+     - setup +0.164 / +0.235 / +0.223 ns func / shift / bist at the slow corner; hold +0.050 ns fast
+   * - electrical, slack on trial F17 (as F16, +0.36 ns target)
+     - ``6c372b0``
+     - no sign-off (``--only``); both pass
+     - setup +0.231 / +0.336 / +0.339 ns func / shift / bist at the slow corner; hold +0.050 ns fast; closest capacitance 56.8 fF of 64 at an SRAM output (flow's view)
+   * - every check, ``make signoff`` once from a clean clone with an empty build folder (run R7, the release run of release 1.1), then ``--release`` on its build folder
+     - ``6c372b0``
+     - SIGNOFF PASS, 29 checks pass (lock included); frozen, rebuilt, levels, faults and record not applicable; ``--release``: SIGNOFF PASS, 30 checks pass
+     - setup +0.231 / +0.339 / +0.336 ns func / bist / shift; hold +0.050 ns fast; no slew, capacitance or fanout pin over; DRC clean, LVS match; drop 9.07 mV (0.76%); trial F17's databases

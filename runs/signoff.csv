@@ -2,17 +2,17 @@ name,figure,value
 meadowfoam,bench_color_window_to_rgb_clocks,11
 meadowfoam,bench_excess_latency_clocks,31
 meadowfoam,bench_pixels_per_clock,2
-meadowfoam,cell_area_um2,1.09016e+06
+meadowfoam,cell_area_um2,1.11898e+06
 meadowfoam,core_area_um2,4.60033e+06
 meadowfoam,die_area_um2,4.70692e+06
 meadowfoam,die_aspect_ratio,1.40367
 meadowfoam,excepted_endpoints,541
 meadowfoam,exceptions,14
-meadowfoam,hold_slack_ns,0.023368
+meadowfoam,hold_slack_ns,0.04956
 meadowfoam,max_delays_ns,8.695
 meadowfoam,period_ns,8.695
-meadowfoam,power_mw,180.532
-meadowfoam,setup_slack_ns,0.153401
-meadowfoam,synth_cells,53717
-meadowfoam,timed_endpoints,75414
-meadowfoam,wire_length_um,4.27167e+06
+meadowfoam,power_mw,179.889
+meadowfoam,setup_slack_ns,0.231011
+meadowfoam,synth_cells,53860
+meadowfoam,timed_endpoints,75402
+meadowfoam,wire_length_um,4.31532e+06

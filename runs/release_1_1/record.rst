@@ -18,8 +18,9 @@ project's locked files. The sign-off command gives:
 
    SIGNOFF FAIL meadowfoam (not signed off): 27 passed; failed: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
 
-Release 1.1 is therefore not signed off, and release 1.0 (run R5) stays the
-signed-off release. Two nets fail, each for a cause that section 5 gives:
+Release 1.1 was therefore not signed off on this run. Run R7 (Run R7
+record), the second release run of release 1.1 at commit ``6c372b0``, adds
+a stage for both failures and signs it off. Two nets fail, each for a cause that section 5 gives:
 one BIST command net is over the slew limit in every mode, and one white
 reconstruction path misses setup in ``func`` at the slow corner by
 0.138 ns. ``signoff run --release`` was not run, since its bars cannot pass

@@ -9,10 +9,10 @@ and leave on a 96-bit AXI4-Stream at 115 MHz. The block is one flat macro in
 IHP SG13G2 with ten 512 x 64 single-port SRAMs as line buffers, an AXI4-Lite
 register file, March C- memory BIST, an IEEE 1149.1 TAP and full scan.
 
-![Routed layout](runs/release_1_1/layout.png)
+![Routed layout](runs/release_1_1_r7/layout.png)
 
-The picture shows the routed layout of run R6, the release run of release
-1.1 at commit `3355419`: the SRAM column on the east edge in five facing
+The picture shows the routed layout of run R7, the release run of release
+1.1 at commit `6c372b0`: the SRAM column on the east edge in five facing
 pairs, the channel cells between them, and the logic band to the west in
 data-flow order (gain merge at the top, white reconstruction, color
 reconstruction, and the register file, TAP and MBIST along the south
@@ -20,21 +20,23 @@ edge).
 
 ## Status
 
-Release 1.0 (commit `5f46f53`, run R5) is the signed-off release. Release
-1.1 is **not signed off**. Its release run, R6, is `make signoff` once from
-a clean clone of commit `3355419` with an empty build folder, on 15 cores
-beside other trials. It gave `SIGNOFF FAIL meadowfoam (not signed off): 27
-passed; failed: slack, electrical`. Two nets fail. One BIST command net
-runs 2 mm up the gap between the macros of each pair and reaches 2.714 ns
-of slew at the limit of 2.507 ns in every mode, because the design-rule
-pass finds no place off the macros for its repeater. One white
-reconstruction path misses setup in `func` at the slow corner by 0.138 ns,
-because its launch register's window gate branch is clocked 0.31 ns after
-its capture register's unit gate branch. Both stand in `signoff/pending`
-with their causes (Run R6 record, section 5, in
-`runs/release_1_1/record.rst`). `signoff run --release` was not run on R6.
-Every own check passes on R6 but the listed scan shift with `tck` half a
-period late.
+Release 1.1 is commit `6c372b0`, signed off on run R7. Its release run,
+R7, is `make signoff` once from a clean clone of that commit with an empty
+build folder, on the machine's 15 cores (a CI check ran beside its first
+11 minutes). It gave `SIGNOFF PASS meadowfoam: 29 passed; not applicable:
+frozen, rebuilt, levels, faults, record`, and `signoff run
+signoff/meadowfoam.toml --release` on its build folder gave `SIGNOFF PASS
+meadowfoam: 30 passed; not applicable: frozen, rebuilt, levels, faults`.
+Every own check passes but the listed scan shift with `tck` half a period
+late (Run R7 record, in `runs/release_1_1_r7/record.rst`). Release 1.0
+(commit `5f46f53`, run R5) stays as it was signed off.
+
+Release 1.1's first release run, R6 at commit `3355419`, failed the slack
+check (`func` setup -0.138 ns at the slow corner) and the electrical check
+(one BIST command net at 2.714 ns of slew against 2.507). Commit `6c372b0`
+adds the stage `5_7_fix` and a third design-rule pass, `5_8_touch`, for
+both (specification, section 5.5), and run R7 drew run R6's databases bit
+for bit up to `5_6_touch.odb` before them.
 
 Release 1.0 does not rebuild to a pass everywhere. A rebuild of commit
 `c5bb2da` (documents only after `5f46f53`), `make signoff` once from a clean
@@ -49,14 +51,14 @@ SHA-256 prefix `896a96d7278bb6c2`) and differ from the tree stage on
 run R5's `6_final.odb` is `167c13f14f9431f9`). Release 1.0 is therefore
 signed off on run R5's machine and layout only. Release 1.1 addresses
 both causes: the tree stage repeats (section Repeatability), and the repair
-rounds repair to 90% of each slew and capacitance limit. On run R6 they
-left one net over the slew limit and one flip-flop over the capacitance
-margin, so the margin is not yet held everywhere.
+rounds repair to 90% of each slew and capacitance limit, every SRAM output
+included. On run R7 no slew or capacitance pin is over that margin after
+the last round.
 
 Table 1 compares the two release runs. Figures come from the sign-off
 command and the own checks of each run unless the row names another run.
 
-| Target | Specification | Release 1.0, run R5 | Release 1.1, run R6 |
+| Target | Specification | Release 1.0, run R5 | Release 1.1, run R7 |
 |---|---|---|---|
 | Throughput | 2 pixels a clock | 2.0 | 2.0 |
 | Latency beyond four line times | at most 40 clocks, same every frame | 31 clocks | 31 clocks |
@@ -67,52 +69,57 @@ command and the own checks of each run unless the row names another run.
 | Clock gates in series | at most one (this release) | two, 1,846 registers | one, no register behind two |
 | Logic cells after synthesis | about 50,000 (ceiling 64,000) | 53,717 | 53,860 (+143, ABC's mapping of the untouched datapath) |
 | Spare cells | about 2% of the logic cells | none | 1,120 in 80 clusters, with 400 tie cells |
-| Placed cells, utilization | 53% at floorplan | 62,210, 56.3% | 64,212, 56.9% (spare and tie cells 1,520 and 0.48 points) |
+| Placed cells, utilization | 53% at floorplan | 62,210, 56.3% | 64,309, 57.0% (spare and tie cells 1,520 and 0.48 points) |
 | Global route overflow, router violations | none | 0, 0 | 0, 0 |
 | DRC and LVS | no marker, no mismatch | clean, match | clean, match |
-| Setup, slow corner, `func` / `bist` / `shift` | not negative | +0.153 / +0.165 / +0.349 ns | **-0.138** / +0.075 / +0.236 ns |
-| Hold, fast corner, `func` / `bist` / `shift` | not negative | +0.023 / +0.023 / +0.039 ns | +0.037 / +0.037 / +0.050 ns |
+| Setup, slow corner, `func` / `bist` / `shift` | not negative | +0.153 / +0.165 / +0.349 ns | +0.231 / +0.339 / +0.336 ns |
+| Hold, fast corner, `func` / `bist` / `shift` | not negative | +0.023 / +0.023 / +0.039 ns | +0.050 / +0.053 / +0.050 ns |
 | Hold, typical and slow corners, `func` | not negative | +0.070, +0.126 ns | +0.100, +0.181 ns |
-| Slew, capacitance, fanout | within the Liberty and SDC limits | met; closest 2.476 ns of 2.507 and 63.82 fF of 64 | **slew not met**: 2.714 ns of 2.507 on one net (9 pins); capacitance met, but the closest pin, the capture flip-flop `u_raw_linebuf/u_hg_odd/captured[39]`, drives 293.9 fF of 300, over its 270 fF margin; SRAM outputs at most 56.7 fF of 64 (margin 57.6), flow's view after the last round |
-| Clock-pin slew, typical corner | at most 150 ps | 83.6 ps | 99.5 ps |
-| `clk` insertion and skew, slow corner (own clock report) | 2.5 and 0.4 ns (aim) | 3.333 and 0.542 ns | 3.444 and 0.497 ns, **aim not met** |
-| Clock tree power, typical corner, workload | falls (this release) | 27.73 mW | 26.19 mW |
-| Peak power, typical corner | (plan: 136 mW) | 195.06 mW workload, 143.35 mW MBIST | 194.03 mW workload, 141.73 mW MBIST |
-| Power on the sign-off basis | | 180.53 mW, clock 34.38 mW | 179.66 mW, clock 33.08 mW |
-| Static drop at 1.25 times peak, workload | 24 mV a rail | 10.24 mV VDD, 11.41 mV VSS | 10.34 mV VDD, 11.41 mV VSS |
-| Static drop at 1.25 times peak, MBIST | 24 mV a rail | 6.21, 6.96 mV | 6.08, 6.80 mV |
-| Static drop at the workload's power | locked limit 1.6% | 9.01 mV (0.75%) | 9.06 mV (0.75%) |
-| Highest current density, workload (VDD / VSS) | under 70% of the DC limit | Metal1 67.2% / 55.9% | Metal1 64.8% / 59.6% |
-| Clock pair window (`axil_aclk` lag / lead, worst corner) | at least 0.25 ns each way (this release) | 0.138 / 0.326 ns | 0.350 / 0.353 ns (fast corner; 0.406 / 1.081 ns slow, 0.572 / 0.608 ns typical) |
-| Current through one supply tap, 1.25 times peak | (integration notes, section 4) | 63.71 mA VDD, 66.19 mA VSS | 63.17 mA VDD, 65.90 mA VSS |
-| Metal density, routed GDS | kit's maximums | not measured | every maximum met; Metal5 54.02%, worst window 72.40%; Metal1 to Metal4 under their minimums even after the kit's fill |
+| Slew, capacitance, fanout | within the Liberty and SDC limits; 90% of slew and capacitance (this release) | met; closest 2.476 ns of 2.507 and 63.82 fF of 64 | met, and no pin over 90% of its limit in the flow's view after the last round: closest slew 0.526 ns of 0.595 at an SRAM input (margin 0.536), closest capacitance 56.8 fF of 64 at an SRAM output (margin 57.6) |
+| Clock-pin slew, typical corner | at most 150 ps | 83.6 ps | 99.4 ps |
+| `clk` insertion and skew, slow corner (own clock report) | 2.5 and 0.4 ns (aim) | 3.333 and 0.542 ns | 3.445 and 0.781 ns, **aim not met** (0.497 ns in run R6's tree without the later capture clocks) |
+| Clock tree power, typical corner, workload | falls (this release) | 27.73 mW | 26.37 mW |
+| Peak power, typical corner | (plan: 136 mW) | 195.06 mW workload, 143.35 mW MBIST | 194.22 mW workload, 141.88 mW MBIST |
+| Power on the sign-off basis | | 180.53 mW, clock 34.38 mW | 179.89 mW, clock 33.30 mW |
+| Static drop at 1.25 times peak, workload | 24 mV a rail | 10.24 mV VDD, 11.41 mV VSS | 10.40 mV VDD, 11.43 mV VSS |
+| Static drop at 1.25 times peak, MBIST | 24 mV a rail | 6.21, 6.96 mV | 6.09, 6.81 mV |
+| Static drop at the workload's power | locked limit 1.6% | 9.01 mV (0.75%) | 9.07 mV (0.76%) |
+| Highest current density, workload (VDD / VSS) | under 70% of the DC limit | Metal1 67.2% / 55.9% | Metal1 65.0% / 59.7% |
+| Clock pair window (`axil_aclk` lag / lead, worst corner) | at least 0.25 ns each way (this release) | 0.138 / 0.326 ns | 0.350 / 0.353 ns (fast corner; 0.649 / 1.081 ns slow, 0.572 / 0.608 ns typical) |
+| Current through one supply tap, 1.25 times peak | (integration notes, section 4) | 63.71 mA VDD, 66.19 mA VSS | 63.24 mA VDD, 65.97 mA VSS |
+| Metal density, routed GDS | kit's maximums | not measured | every maximum met; Metal5 54.03%, worst window 72.45%; Metal1 to Metal4 under their minimums even after the kit's fill |
 | Scan shift through eight chains | pass | pass | pass, spare flip-flops off the chains |
 | MBIST on the final netlist | pass on every macro | pass | pass |
 | Gate equivalence against release 1.0 | proved (this release) | | proved for all three units; a copy with the unit enable dropped fails |
-| CI (`make ci`, clean clone, empty HOME) | under 20 minutes | 442 s at `964d380` | 510 s at `e4b8242` on an idle machine (1,016 s at `3355419` beside run R6 and other trials) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | **SIGNOFF FAIL**, 27 passed; slack and electrical fail |
+| CI (`make ci`, clean clone, empty HOME) | under 20 minutes | 442 s at `964d380` | 641 s at `6c372b0` beside run R7's first stages (510 s at `e4b8242` on an idle machine, before the gate proof ran its units side by side) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed; `--release` SIGNOFF PASS, 30 passed |
 
 Figures that got worse in release 1.1, with their cause:
 
-- Setup in all three modes at the slow corner. The window registers' gate
-  branches now come out later than their units' gate branches (section 5.2
-  of the Run R6 record), and the second repair round lost 0.34 ns of its
-  0.2 ns margin to its hold buffers and its own routing.
-- The slew failure on one BIST command net, whose design-rule repair found
-  no repeater site in the gap between the macros, and one capture
-  flip-flop left at 293.9 fF of its 300 fF limit, inside the limit but
-  over the 10% margin, after the last round's routing.
+- Setup in `shift` at the slow corner, +0.336 against +0.349 ns. The path
+  runs from the `scan_in[0]` port to the TAP's falling-edge `tdo`
+  flip-flop, and its port budget counts from a register's clock pin of the
+  new tree. The fix stage aims at +0.36 ns in the flow's view, which reads
+  that path 0.10 ns better than the sign-off command, since the repair
+  rounds keep the later of a port's two reference pins (Run R7 record,
+  section 2).
 - Synthesis gives 143 more cells (+0.27%) in logic that the change does not
-  touch. Placed cells and utilization grow by the spare and tie cells and
-  the extra hold buffers of the stricter repair.
-- Clock-pin slew rose from 83.6 to 99.5 ps, within its limit, and the
-  `clk` insertion delay from 3.333 to 3.444 ns.
-- The drop on `VDD` at 1.25 times the workload peak rose by 0.10 mV, and
-  the densest `VSS` Metal1 segment from 55.9% to 59.6% of its limit, on
-  the new placement. Neither was analysed further.
-- CI took 510 s at `e4b8242` on an idle machine against 442 s, with the gate
-  proof (about 3.5 minutes for the proof and as long for its damaged copy)
-  in a fourth lane.
+  touch. Placed cells and utilization grow by the spare and tie cells, the
+  extra hold buffers of the stricter repair, and the fix stage's 99 cells.
+- Clock-pin slew rose from 83.6 to 99.4 ps, within its limit, and the `clk`
+  insertion delay from 3.333 to 3.445 ns. The `clk` skew among the
+  registers rose from 0.542 to 0.781 ns at the slow corner, because the fix
+  stage clocks 65 capture registers up to 0.37 ns later on purpose; the
+  tree without them (run R6) had 0.497 ns. The same stage clocks the TAP's
+  `tdo` flip-flop 0.10 ns later, so the `tck` spread rose from 0.041 to
+  0.177 ns.
+- The drop at 1.25 times the workload peak rose by 0.16 mV on `VDD` and
+  0.02 mV on `VSS`, the drop at the workload's power by 0.06 mV, and the
+  densest `VSS` Metal1 segment from 55.9% to 59.7% of its limit, on the new
+  placement. None was analysed further.
+- CI took 641 s at `6c372b0` beside the release run's first stages,
+  against 442 s, with the gate proof and its damaged copy in a fourth lane
+  (174 s each there).
 
 ## Release 1.0
 
@@ -129,11 +136,12 @@ as the one on another machine did.
 
 ## Release 1.1
 
-Release 1.1 is commit `3355419` with the commits after it, which add
-documents and the fix stage of trial F12 (`make fix`), which `make signoff`
-does not run. It keeps release
-1.0's outline, pins, macros, grid, modes and every locked limit, and
-changes the following (Run R6 record, section 2):
+Release 1.1 is the commit `6c372b0`, signed off on run R7 (see Status). To
+rebuild it, clone the repository, `git checkout 6c372b0`, make `build/`
+empty and run `make signoff`, then `signoff run signoff/meadowfoam.toml
+--release`. It keeps release 1.0's outline, pins, macros, grid, modes and
+every locked limit, and changes the following (Run R6 record, section 2,
+and Run R7 record, section 2):
 
 - Every register sits behind at most one clock gate. The window gate of
   gain merge, white reconstruction and color reconstruction is driven from
@@ -148,25 +156,31 @@ changes the following (Run R6 record, section 2):
   hold to +0.05 ns in every mode, leave 10% of margin below each slew and
   capacitance limit, and give the `clk` and `axil_aclk` crossings a window
   of 0.25 ns (specification, section 5.5).
-
-It is not signed off (see Status). The next run must repair the BIST
-command net with repeaters in the channels and keep the window branches
-with their units' branches, or repair setup with a margin that survives
-the round's own routing.
+- The stage `5_7_fix` chains repeaters along long nets over the slew
+  margin, moves antenna diodes stranded on a net over the capacitance
+  margin beside its driver, and clocks each register that captures a path
+  under +0.36 ns of setup later through a delay cell where its hold and
+  launch slacks leave room; on run R7 it placed 65 such cells and 21 more
+  ahead of scan inputs. A third design-rule pass, `5_8_touch`, follows it.
 
 ## Repeatability
 
-From one `3_2_detail.odb` the tree stage writes one `4_cts.odb`, at 1 and
-at 8 threads and under another allocator setting (five runs from run R5's
-placement, Run R6 record, section 3). Release 1.0's stage did not: the
-tool's mirroring step visits nets of equal wire length in memory-address
-order, so the allocator's state decided the layout. The stages before it
-have repeated in every run so far, but the detailed placement stage still
-calls the tool's mirroring step once and carries the same hazard. The
-stages after the tree were not run twice in this release, and another
-machine was not tried. The SHA-256 of run R6's `3_2_detail.odb`,
-`4_cts.odb` and `6_final.odb` begin `3ec5ef584a1c8199`,
-`c3ff69ec0120d805` and `3c969746f6232ac3`.
+From a clean clone of `6c372b0`, run R7 wrote run R6's databases bit for
+bit from floorplan to `5_6_touch.odb` (run R6 built `3355419`; the commits
+between change neither the scripts of those stages nor their inputs), and
+trial F17's `5_7_fix.odb` and `5_8_touch.odb`, which had run from a copy
+of run R6's `5_6_touch.odb`. Every stage thus repeated on this machine at
+the committed thread counts (8, and 14 in detailed routing). From one
+`3_2_detail.odb` the tree stage also writes one `4_cts.odb` at 1 and at 8
+threads and under another allocator setting (five runs from run R5's
+placement, Run R6 record, section 3). Release 1.0's tree stage did not:
+the tool's mirroring step visits nets of equal wire length in
+memory-address order, so the allocator's state decided the layout. The
+detailed placement stage still calls the tool's mirroring step once and
+carries the same hazard, and another machine was not tried. The SHA-256 of
+run R7's `3_2_detail.odb`, `4_cts.odb`, `5_6_touch.odb` and `6_final.odb`
+begin `3ec5ef584a1c8199`, `c3ff69ec0120d805`, `3c969746f6232ac3` and
+`0476948e174a200d`.
 
 ## Layout of the repository
 
@@ -207,7 +221,7 @@ SIGNOFF PASS from `signoff run signoff/meadowfoam.toml` counts as signed off.
 | `make touch3` | stage `5_8_touch`: the design-rule pass of `make touch` on the routed database of `make fix`, whose database `make final` reads |
 | `make touch`, `make touch2` | design rules and hold once more on the second round's routed and extracted database, with the same moves and margins (a logic driver over 90% of the capacitance limit gets its far side's loads behind a buffer halfway to them), and a second time on the first pass's routed database; nothing is rerouted when nothing is over a margin |
 | `make views` | hand-off views in `build/views/`: netlists, LEF abstract, SPEF, Liberty and the SDC of each mode at the slow, typical and fast corners, each corner in a session of its own |
-| `make signoff` | everything above from a clean checkout, `signoff run` and, beside it, the own scripts in four groups (the gate proof, clock pair window, tap currents and metal density among them), with a verdict for each; outside CI, 2 hours 20 minutes to the GDS on 15 cores beside other trials (run R6; run R4, idle, took 1 hour 40 minutes with release 1.0's shorter repair rounds) |
+| `make signoff` | everything above from a clean checkout, `signoff run` and, beside it, the own scripts in four groups (the gate proof, clock pair window, tap currents and metal density among them), with a verdict for each; outside CI, 2 hours 40 minutes to the GDS and 3 hours 13 minutes in all on 15 cores (run R7) |
 | `make image`, `make congestion`, `make layout-image` | placement picture, congestion map and layout picture |
 | `make check-floorplan` | floorplan and scan targets on the placed database, and every register within 150 um of a fixed spare cluster |
 | `make check-gate-equivalence` | proof (eqy, induction) that gain merge, white reconstruction and color reconstruction equal release 1.0's RTL, with the gate cell's latch model; its `-fault` variant drops the unit enable from the window gates and must fail |
@@ -225,38 +239,30 @@ when the content of its inputs changes.
 
 ## Open
 
-- Release 1.1 is not signed off. Run R6 fails the sign-off command's slack
-  check (`func` setup -0.138 ns at the slow corner on three endpoints of
-  white reconstruction's gradient sum) and its electrical check (one BIST
-  command net at 2.714 ns of slew against 2.507 in every mode). Both are in
-  `signoff/pending` with their causes. The next release run needs the fixes
-  named under Release 1.1, and `signoff run --release` after it.
-- `make fix` (stage `5_7_fix`, not in the chain to the GDS) ran once on
-  run R6's routed database (trial F12): its repeater chains cleared the
-  slew failure, and the sign-off command then read `func` setup -0.057 ns
-  on two endpoints (from -0.138 ns), since routing the resized cells' nets
-  took 0.17 ns again (Run R6 record, section 5.5).
-- The `clk` tree has 3.444 ns of insertion delay and 0.497 ns of skew among
-  the registers at the slow corner (own clock report, run R6) against an
-  aim of 2.5 and 0.4 ns. Three attempts of release 1.0 and three of
-  release 1.1 (one gate level, delay cells, the tree builder's balancer off)
-  missed it (`signoff/pending`, `clock_tree`, and Run R6 record, section 4).
-  The gated branches are deep because the top tree feeds each clock gate
-  from a leaf up to 0.93 mm away. Placing each gate at its registers with a
-  leaf of its own was not tried.
-- The repair rounds repair to 90% of each slew and capacitance limit, but
-  run R6 ended with one net over the slew limit and the capture flip-flop
-  `u_raw_linebuf/u_hg_odd/captured[39]` at 293.9 fF of 300 fF, over the
-  margin, after the last round's routing. The second round's setup margin
-  of 0.2 ns did not survive its hold buffers and routing (+0.200 to
-  -0.138 ns).
-- Sign-off hold at the fast corner is +0.037 ns in `func` and `bist`, under
-  the repair margin of +0.05 ns, because the sign-off command's extraction
-  gives the SRAM clock pins more slew than the flow's.
-- The tree stage repeats from one placement on this machine. The detailed
-  placement stage still calls the tool's mirroring step and carries the
-  same hazard, the stages after the tree were not run twice, and another
-  machine was not tried.
+- The `clk` tree has 3.445 ns of insertion delay and 0.781 ns of skew among
+  the registers at the slow corner (own clock report, run R7) against an
+  aim of 2.5 and 0.4 ns; without the fix stage's 65 later capture clocks,
+  the same tree had 0.497 ns (run R6). Three attempts of release 1.0 and
+  three of release 1.1 (one gate level, delay cells, the tree builder's
+  balancer off) missed the aim (`signoff/pending`, `clock_tree`, and Run R6
+  record, section 4). The gated branches are deep because the top tree
+  feeds each clock gate from a leaf up to 0.93 mm away. Placing each gate
+  at its registers with a leaf of its own was not tried.
+- Setup is held by later capture clocks, not by the tree. The second repair
+  round's 0.2 ns setup margin does not survive its hold buffers and its
+  routing (run R6: +0.200 to -0.138 ns), and sizing on a routed database
+  loses most of its gain to the routing of the moved cells (trial F17:
+  +0.362 ns before routing, +0.231 ns after it). The fix stage chooses each
+  delay cell by its nominal slow-corner delay, and left 12 registers under
+  its +0.36 ns target as they were, since their hold or launch slack had no
+  room.
+- Sign-off hold at the fast corner is +0.0496 ns in `func` and `shift`,
+  0.4 ps under the repair margin of +0.05 ns; the flow's view of the same
+  database reads +0.051 ns.
+- Every stage repeated from a clean clone on this machine (section
+  Repeatability). The detailed placement stage still calls the tool's
+  mirroring step and carries the hazard that the tree stage had, and
+  another machine was not tried.
 - Metal1 to Metal4 stay under the kit's minimum densities (Mn.j 35%,
   MnFil.h 25%) even after the kit's fill at its default spacing (integration
   notes, section 13). Denser fill was not tried.
@@ -267,7 +273,9 @@ when the content of its inputs changes.
 - The repair rounds merge each port's setup budget from the slow corner's
   file with its hold budget from the fast one, and the two name different
   reference pins. On run R5 that made the flow's view of the `clk` port
-  paths 0.061 ns optimistic.
+  paths 0.061 ns optimistic, and on run R7 the flow's view of `shift`'s
+  worst path, from `scan_in[0]` to the TAP's `tdo` flip-flop, 0.10 ns
+  optimistic, which left `shift` setup 0.013 ns under release 1.0's.
 - The TAP's falling-edge flip-flop heads scan chain 0, so `tck` may lag the
   earliest clock port by at most 11.7 ns in shift. The stated skew (10 ns,
   specification section 6.2) passes in both orders, and the shift with `tck`
