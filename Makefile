@@ -19,7 +19,7 @@ FLOW_SDC  := constraints/clocks_func.sdc constraints/ports_func.sdc constraints/
 COMMON    := flow/scripts/load.tcl $(FLOW_SDC)
 
 .PHONY: check-clock-pair-window check-clock-pair-window-fault
-.PHONY: all synth floorplan global place cts groute route eco resize touch touch2 fix touch3 final gds layout-image views views-fault image congestion check-floorplan check-floorplan-fault bench function coverage early ci signoff clean clock-pair-skew clock-pair-skew-fault tap-currents tap-currents-fault FORCE
+.PHONY: all synth floorplan global place cts groute route eco resize touch touch2 fix touch3 final gds gds-digest layout-image views views-fault image congestion check-floorplan check-floorplan-fault bench function coverage early ci signoff clean clock-pair-skew clock-pair-skew-fault tap-currents tap-currents-fault FORCE
 
 all: place image
 
@@ -145,6 +145,11 @@ $(FINAL_DIR)/meadowfoam.gds: $(FLOW_DIR)/6_final.odb $(FINAL_DIR)/klayout.lyt
 	@grep -q "No orphan cells" $(LOG_DIR)/6_gds.log
 
 layout-image: $(FINAL_DIR)/layout.png
+
+# SHA-256 of the GDS with the writer's dates set to zero, to compare a
+# rebuild with a release run's GDS.
+gds-digest: $(FINAL_DIR)/meadowfoam.gds
+	python3 scripts/gds_digest.py $<
 
 $(FINAL_DIR)/layout.png: $(FINAL_DIR)/meadowfoam.gds scripts/layout_image.py
 	$(PYTHON_EXE) scripts/layout_image.py $< $@

@@ -592,6 +592,16 @@ parasitics.
      - clean; 0 router violations, 0 antenna nets
      - 57%
      - Run R7
+   * - R8
+     - ``6c372b0``
+     - ``make signoff`` once from a clean clone with an empty build folder on another machine, rebuild of release 1.1
+     - +0.23
+     - 0
+     - +0.050
+     - 0
+     - clean; run R7's databases byte for byte
+     - 57%
+     - Run R8
 
 Own checks on the placed netlist are recorded in Own Checks on the Placed
 Netlist (runs C1 and C2): the reset X check and the netlist MBIST pass, the
@@ -736,3 +746,7 @@ verdicts.
      - ``6c372b0``
      - SIGNOFF PASS, 29 checks pass (lock included); frozen, rebuilt, levels, faults and record not applicable; ``--release``: SIGNOFF PASS, 30 checks pass
      - setup +0.231 / +0.339 / +0.336 ns func / bist / shift; hold +0.050 ns fast; no slew, capacitance or fanout pin over; DRC clean, LVS match; drop 9.07 mV (0.76%); trial F17's databases
+   * - every check, ``make signoff`` once from a clean clone with an empty build folder on another machine (run R8, rebuild of release 1.1), then ``--release`` on its build folder
+     - ``6c372b0``
+     - SIGNOFF PASS, 29 checks pass; ``--release``: SIGNOFF PASS, 30 checks pass
+     - run R7's databases and recorded figures

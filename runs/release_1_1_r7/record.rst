@@ -187,6 +187,11 @@ folder.
    ``meadowfoam.gds``   ``f71a7ecbd0ecf053``
    ===================  ====================  ====================
 
+The GDS's plain SHA-256 includes the stream writer's time of writing, so
+it differs at every rebuild of one database. Run R8 (Run R8 record,
+section 3) gives the GDS digest without those dates, the one to compare a
+rebuild with; run R7's GDS was not kept, and its digest was not taken.
+
 4 Figures against release 1.0
 =============================
 

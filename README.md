@@ -29,7 +29,9 @@ signoff/meadowfoam.toml --release` on its build folder gave `SIGNOFF PASS
 meadowfoam: 30 passed; not applicable: frozen, rebuilt, levels, faults`.
 Every own check passes but the listed scan shift with `tck` half a period
 late (Run R7 record, in `runs/release_1_1_r7/record.rst`). Release 1.0
-(commit `5f46f53`, run R5) stays as it was signed off.
+(commit `5f46f53`, run R5) stays as it was signed off. Run R8 rebuilt
+release 1.1 on another machine to the same databases and the same verdict
+(section Repeatability).
 
 Release 1.1's first release run, R6 at commit `3355419`, failed the slack
 check (`func` setup -0.138 ns at the slow corner) and the electrical check
@@ -91,7 +93,7 @@ command and the own checks of each run unless the row names another run.
 | Scan shift through eight chains | pass | pass | pass, spare flip-flops off the chains |
 | MBIST on the final netlist | pass on every macro | pass | pass |
 | Gate equivalence against release 1.0 | proved (this release) | | proved for all three units; a copy with the unit enable dropped fails |
-| CI (`make ci`, clean clone, empty HOME) | under 20 minutes | 442 s at `964d380` | 641 s at `6c372b0` beside run R7's first stages (510 s at `e4b8242` on an idle machine, before the gate proof ran its units side by side) |
+| CI (`make ci`, clean clone, empty HOME) | under 20 minutes | 442 s at `964d380` | 641 s at `6c372b0` beside run R7's first stages, 480 s at `ed5e40b` beside run R8's on another machine (510 s at `e4b8242` on an idle machine, before the gate proof ran its units side by side) |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed; `--release` SIGNOFF PASS, 30 passed |
 
 Figures that got worse in release 1.1, with their cause:
@@ -117,9 +119,10 @@ Figures that got worse in release 1.1, with their cause:
   0.02 mV on `VSS`, the drop at the workload's power by 0.06 mV, and the
   densest `VSS` Metal1 segment from 55.9% to 59.7% of its limit, on the new
   placement. None was analysed further.
-- CI took 641 s at `6c372b0` beside the release run's first stages,
-  against 442 s, with the gate proof and its damaged copy in a fourth lane
-  (174 s each there).
+- CI took 641 s at `6c372b0` beside the release run's first stages, and
+  480 s at `ed5e40b` beside run R8's on another machine, against 442 s,
+  with the gate proof and its damaged copy in a fourth lane (174 s and
+  128 s each there).
 
 ## Release 1.0
 
@@ -175,12 +178,28 @@ the committed thread counts (8, and 14 in detailed routing). From one
 threads and under another allocator setting (five runs from run R5's
 placement, Run R6 record, section 3). Release 1.0's tree stage did not:
 the tool's mirroring step visits nets of equal wire length in
-memory-address order, so the allocator's state decided the layout. The
-detailed placement stage still calls the tool's mirroring step once and
-carries the same hazard, and another machine was not tried. The SHA-256 of
+memory-address order, so the allocator's state decided the layout. The SHA-256 of
 run R7's `3_2_detail.odb`, `4_cts.odb`, `5_6_touch.odb` and `6_final.odb`
 begin `3ec5ef584a1c8199`, `c3ff69ec0120d805`, `3c969746f6232ac3` and
 `0476948e174a200d`.
+
+Run R8 rebuilt `6c372b0` the same way on another machine of the same kind
+(15 cores), which started with nothing of run R7's at hand. Every database
+from synthesis to `6_final.odb` equals run R7's byte for byte
+(`1_synth.v` once its source paths are those of run R7's clone), the
+sign-off command gave SIGNOFF PASS with 29 checks passed and with
+`--release` 30, and the own checks gave run R7's verdicts and figures,
+in 9,917 s (Run R8 record, in `runs/rebuild_1_1_r8/record.rst`). The GDS
+alone differs in its plain SHA-256, since the stream writer stamps it with
+the time of writing: compare a rebuild's GDS by `make gds-digest`, which
+leaves the dates out and gives `c7a75935d6a7fd13` for run R8's GDS. Run
+R7's GDS was not kept, so its digest was not taken.
+
+What does not repeat, or was not tried: the detailed placement stage still
+calls the tool's mirroring step once, whose order follows memory
+addresses, and carries the hazard that release 1.0's tree stage had; it
+gave the same database on both machines. A machine of another kind or
+other tool versions were not tried.
 
 ## Layout of the repository
 
@@ -223,6 +242,7 @@ SIGNOFF PASS from `signoff run signoff/meadowfoam.toml` counts as signed off.
 | `make views` | hand-off views in `build/views/`: netlists, LEF abstract, SPEF, Liberty and the SDC of each mode at the slow, typical and fast corners, each corner in a session of its own |
 | `make signoff` | everything above from a clean checkout, `signoff run` and, beside it, the own scripts in four groups (the gate proof, clock pair window, tap currents and metal density among them), with a verdict for each; outside CI, 2 hours 40 minutes to the GDS and 3 hours 13 minutes in all on 15 cores (run R7) |
 | `make image`, `make congestion`, `make layout-image` | placement picture, congestion map and layout picture |
+| `make gds-digest` | SHA-256 of the final GDS with the writer's dates set to zero (`scripts/gds_digest.py`), to compare a rebuild's GDS with a release run's; it refuses a stream that is cut off or has no end record |
 | `make check-floorplan` | floorplan and scan targets on the placed database, and every register within 150 um of a fixed spare cluster |
 | `make check-gate-equivalence` | proof (eqy, induction) that gain merge, white reconstruction and color reconstruction equal release 1.0's RTL, with the gate cell's latch model; its `-fault` variant drops the unit enable from the window gates and must fail |
 | `make metal-density` | density of each metal layer of the routed GDS over the block and in every 800 um window, as routed and after the kit's fill, against the kit's density rules (about 8 minutes); its `-fault` variant adds a dense Metal5 square and must fail |
@@ -259,10 +279,10 @@ when the content of its inputs changes.
 - Sign-off hold at the fast corner is +0.0496 ns in `func` and `shift`,
   0.4 ps under the repair margin of +0.05 ns; the flow's view of the same
   database reads +0.051 ns.
-- Every stage repeated from a clean clone on this machine (section
-  Repeatability). The detailed placement stage still calls the tool's
-  mirroring step and carries the hazard that the tree stage had, and
-  another machine was not tried.
+- Every stage repeated from a clean clone on two machines of one kind
+  (runs R7 and R8, section Repeatability). The detailed placement stage
+  still calls the tool's mirroring step and carries the hazard that the
+  tree stage had; a machine of another kind was not tried.
 - Metal1 to Metal4 stay under the kit's minimum densities (Mn.j 35%,
   MnFil.h 25%) even after the kit's fill at its default spacing (integration
   notes, section 13). Denser fill was not tried.
