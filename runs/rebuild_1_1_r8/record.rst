@@ -47,7 +47,10 @@ counts as committed (8, and 14 in detailed routing). A CI check of commit
 8 minutes and passed 9 of 9 steps in 480 s; nothing else ran beside the
 flow. The GDS was written after 2 hours 9 minutes, and ``make signoff``
 ended after 9,917 s (2 hours 45 minutes) with exit status 2, from the
-listed reverse-offset scan shift. Table 1 gives the stage times beside run
+listed reverse-offset scan shift. After run R8, with nothing else running
+on the machine, CI (``.ci/run`` on a clean clone with an empty HOME) took
+423 s at ``f9bd840`` (9 of 9 steps, flow to placement 352 s) and 385 s at
+release 1.0's ``5f46f53`` (7 of 7 steps, flow to placement 311 s). Table 1 gives the stage times beside run
 R7's. Every stage but ``5_5_touch`` was faster, the ECO stage most.
 
 .. table:: Table 1. Stage times of runs R7 and R8 (``stage time`` of each log)

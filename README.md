@@ -93,7 +93,7 @@ command and the own checks of each run unless the row names another run.
 | Scan shift through eight chains | pass | pass | pass, spare flip-flops off the chains |
 | MBIST on the final netlist | pass on every macro | pass | pass |
 | Gate equivalence against release 1.0 | proved (this release) | | proved for all three units; a copy with the unit enable dropped fails |
-| CI (`make ci`, clean clone, empty HOME) | under 20 minutes | 442 s at `964d380` | 641 s at `6c372b0` beside run R7's first stages, 480 s at `ed5e40b` beside run R8's on another machine (510 s at `e4b8242` on an idle machine, before the gate proof ran its units side by side) |
+| CI (`make ci`, clean clone, empty HOME) | under 20 minutes | 442 s at `964d380`; 385 s at `5f46f53` on run R8's machine, idle | 423 s at `f9bd840` on run R8's machine, idle (641 s at `6c372b0` beside run R7's first stages, 480 s at `ed5e40b` beside run R8's) |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed; `--release` SIGNOFF PASS, 30 passed |
 
 Figures that got worse in release 1.1, with their cause:
@@ -119,10 +119,12 @@ Figures that got worse in release 1.1, with their cause:
   0.02 mV on `VSS`, the drop at the workload's power by 0.06 mV, and the
   densest `VSS` Metal1 segment from 55.9% to 59.7% of its limit, on the new
   placement. None was analysed further.
-- CI took 641 s at `6c372b0` beside the release run's first stages, and
-  480 s at `ed5e40b` beside run R8's on another machine, against 442 s,
-  with the gate proof and its damaged copy in a fourth lane (174 s and
-  128 s each there).
+- CI took 423 s at `f9bd840` against 385 s at release 1.0's commit, both
+  on run R8's machine with nothing else running (+38 s, +10%). The gate
+  proof and its damaged copy run as a fourth lane (116 s and 103 s) beside
+  the flow, whose steps to placement, the spare cell stage now among them,
+  took 352 s against 311 s. Beside the release runs' first stages CI took
+  641 s at `6c372b0` (run R7) and 480 s at `ed5e40b` (run R8).
 
 ## Release 1.0
 
