@@ -212,7 +212,8 @@ arrives where a frame may start.
 runs, while the pipeline is stalled (section 1.3), while a start of frame
 waits for a flush line to finish its beats, and while a start of frame with a
 new line length or frame height waits for four flush lines of the old
-geometry. It is high otherwise.
+geometry. It is high otherwise. A beat offered while ``s_axis_tready`` is low
+sets the ``IN_STALL`` flag of ``STATUS`` (section 2).
 
 1.3 Pixel output
 ----------------
@@ -246,8 +247,8 @@ map. Bits not listed read 0 and ignore writes.
       * - 0x00
         - ``ID``
         - RO
-        - 0x4D460100
-        - identification
+        - 0x4D460101
+        - [31:8] block identification, [7:0] metal revision
       * - 0x04
         - ``LINE_LENGTH``
         - RW
@@ -287,7 +288,7 @@ map. Bits not listed read 0 and ignore writes.
         - ``STATUS``
         - W1C
         - 0x00000000
-        - [0] ``EOL_EARLY``, [1] ``EOL_LATE``, [2] ``SOF_EARLY``, [3] ``SOF_MISSING``
+        - [0] ``EOL_EARLY``, [1] ``EOL_LATE``, [2] ``SOF_EARLY``, [3] ``SOF_MISSING``, [4] ``IN_STALL``
       * - 0x24
         - ``MBIST_CONTROL``
         - WO
@@ -300,9 +301,20 @@ map. Bits not listed read 0 and ignore writes.
         - [0] ``BUSY``, [1] ``DONE``, [2] ``PASS``, [25:16] ``FAIL``
 
 ``LINE_LENGTH`` and ``FRAME_HEIGHT`` outside their ranges give no specified
-output. ``FAIL`` bit ``i`` belongs to macro ``i`` of Table 4. The ``STATUS``
-flags are set by the input stage on ``clk`` and cleared by writing 1; a flag
-set on the clock on which it is cleared stays set.
+output. The low byte of ``ID`` counts the metal revisions of the layout. It is
+0x00 in releases 1.0 and 1.1 and 0x01 in release 1.2. ``FAIL`` bit ``i``
+belongs to macro ``i`` of Table 4.
+
+The framing flags, ``STATUS`` bits [3:0], are set by the input stage's checks
+of Table 2. ``IN_STALL`` is set from the input handshake instead, on every
+``clk`` edge at which ``s_axis_tvalid`` is high and ``s_axis_tready`` is low.
+Because a sensor readout cannot wait, the flag tells the ISP that pixels may
+have been lost. A beat offered while ``rst_n`` is asserted, or before
+``s_axis_tready`` first rises after its release, does not set it. A write of 1
+to a flag's bit clears the flag on the ``clk`` edge that performs the write. A
+flag set on that edge stays set, and a read transferred on it returns the flag
+as it was before the edge (Table 8). Every stall is therefore reported exactly
+once.
 
 .. list-table:: Table 4. Macro index
       :header-rows: 1
