@@ -29,6 +29,7 @@ module axil_regs
   input  logic              s_axil_rready,
 
   input  logic [3:0]        status_flags,
+  input  logic              in_stall,
   input  logic              mbist_busy,
   input  logic              mbist_done,
   input  logic              mbist_pass,
@@ -36,6 +37,7 @@ module axil_regs
 
   output frame_cfg_t        cfg_live,
   output logic [3:0]        status_clear,
+  output logic              in_stall_clear,
   output logic              mbist_start
 );
 
@@ -55,7 +57,9 @@ module axil_regs
   localparam logic [5:0] MBIST_CONTROL_INDEX = 6'h09;
   localparam logic [5:0] MBIST_STATUS_INDEX  = 6'h0A;
 
-  localparam logic [31:0] ID_VALUE = 32'h4D46_0100;
+  // The low byte counts metal revisions of the layout: 0x00 in releases 1.0
+  // and 1.1, 0x01 in release 1.2.
+  localparam logic [31:0] ID_VALUE = 32'h4D46_0101;
 
   localparam logic [1:0] RESP_OKAY   = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
@@ -82,7 +86,7 @@ module axil_regs
   assign noise_model_image  = {8'd0, settings.blend_slope, 4'd0, settings.blend_start};
   assign sat_level_image    = {4'd0, settings.sat_lg, 4'd0, settings.sat_hg};
   assign knee_image         = {16'd0, settings.knee};
-  assign status_image       = {28'd0, status_flags};
+  assign status_image       = {27'd0, in_stall, status_flags};
   assign mbist_status_image = {6'd0, mbist_fail, 13'd0, mbist_pass, mbist_done, mbist_busy};
 
   assign cfg_live = settings;
@@ -245,6 +249,12 @@ module axil_regs
       end
     end
   end
+
+  // IN_STALL is cleared on clk by the write's whole register clock, and the
+  // input stage takes the clear on the second clk edge of it, the edge that
+  // performs the write. Release 1.2 adds it in the metal layers from spare
+  // cells, so it is built from the write registers alone.
+  assign in_stall_clear = write_fire & write_strobe[0] & (write_index == STATUS_INDEX) & write_data[4];
 
   // ---------------------------------------------------------------------------
   // Read channel

@@ -105,6 +105,8 @@ module meadowfoam
   frame_cfg_t        cfg_live;
   logic [3:0]        status_clear;
   logic [3:0]        status_flags;
+  logic              in_stall_clear;
+  logic              in_stall;
 
   // ---------------------------------------------------------------------------
   // Input stage
@@ -129,11 +131,13 @@ module meadowfoam
     .s_axis_tready (s_axis_tready),
     .cfg_live      (cfg_live),
     .status_clear  (status_clear),
+    .in_stall_clear (in_stall_clear),
     .out_valid     (in_valid),
     .out_pos       (in_pos),
     .out_data      (in_data),
     .cfg           (in_cfg),
-    .status_flags  (status_flags)
+    .status_flags  (status_flags),
+    .in_stall      (in_stall)
   );
 
   // ---------------------------------------------------------------------------
@@ -329,12 +333,14 @@ module meadowfoam
     .s_axil_rvalid  (s_axil_rvalid),
     .s_axil_rready  (s_axil_rready),
     .status_flags   (status_flags),
+    .in_stall       (in_stall),
     .mbist_busy     (mbist_busy),
     .mbist_done     (mbist_done),
     .mbist_pass     (mbist_pass),
     .mbist_fail     (mbist_fail),
     .cfg_live       (cfg_live),
     .status_clear   (status_clear),
+    .in_stall_clear (in_stall_clear),
     .mbist_start    (mbist_start)
   );
 

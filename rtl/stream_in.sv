@@ -21,12 +21,14 @@ module stream_in
 
   input  frame_cfg_t           cfg_live,
   input  logic [3:0]           status_clear,
+  input  logic                 in_stall_clear,
 
   output logic                 out_valid,
   output beat_pos_t            out_pos,
   output logic [1:0][23:0]     out_data,
   output frame_cfg_t           cfg,
-  output logic [3:0]           status_flags
+  output logic [3:0]           status_flags,
+  output logic                 in_stall
 );
 
   localparam int TIMER_W = 16;
@@ -277,6 +279,28 @@ module stream_in
       status_clear_previous <= status_clear;
       flag_set_previous     <= flag_set;
       status_flags          <= flag_set | (status_flags & ~clear_now);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Input stall flag
+  // ---------------------------------------------------------------------------
+
+  // IN_STALL is set on every edge at which the readout offers a beat that the
+  // block does not take. The clear lasts one register clock, two clk edges;
+  // only its second edge, the one that performs the write, clears, so that a
+  // read on that edge returns the flag as it was and a stall on that edge
+  // stays set.
+  logic in_stall_clear_previous;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_stall_clear_previous <= 1'b0;
+      in_stall                <= 1'b0;
+    end else begin
+      in_stall_clear_previous <= in_stall_clear;
+      in_stall                <= (s_axis_tvalid & ~s_axis_tready)
+                               | (in_stall & ~(in_stall_clear & in_stall_clear_previous));
     end
   end
 
