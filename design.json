@@ -84,7 +84,8 @@
       "+test=framing",
       "+test=content",
       "+test=mbist_fault +sram_fault_mask=2A5",
-      "+test=mbist_fault +sram_fault_mask=15A"
+      "+test=mbist_fault +sram_fault_mask=15A",
+      "+test=in_stall"
     ],
     "timescale": "1ns/1ps"
   },
