@@ -19,7 +19,7 @@ FLOW_SDC  := constraints/clocks_func.sdc constraints/ports_func.sdc constraints/
 COMMON    := flow/scripts/load.tcl $(FLOW_SDC)
 
 .PHONY: check-clock-pair-window check-clock-pair-window-fault
-.PHONY: all synth floorplan global place cts groute route eco resize touch touch2 fix touch3 final gds gds-digest layout-image views views-fault image congestion check-floorplan check-floorplan-fault bench function coverage early ci signoff clean clock-pair-skew clock-pair-skew-fault tap-currents tap-currents-fault FORCE
+.PHONY: all base-gds synth rtl-synth base-patch base metal base-check base-check-fault metal-timing metal-timing-fault metal-repeat metal-repeat-fault floorplan global place cts groute route eco resize touch touch2 fix touch3 final gds gds-digest layout-image views views-fault image congestion check-floorplan check-floorplan-fault bench function coverage early ci signoff clean clock-pair-skew clock-pair-skew-fault tap-currents tap-currents-fault FORCE
 
 all: place image
 
@@ -41,18 +41,65 @@ endef
 
 synth: $(FLOW_DIR)/1_synth.v
 
-# Only the source list of design.json counts, in its order, and not the rest
-# of the file.
-$(STAMP_DIR)/1_synth.sha: FORCE
-	$(call update_stamp,$(RTL_FILES) flow/config.mk constraints/clocks_func.sdc)
+# Release 1.2 is release 1.1's layout with a change in the metal layers, so
+# the layout's netlist is synthesized from release 1.1's RTL. The patch
+# takes the RTL back to it, and the hash list must then match every file of
+# release 1.1 (make base-patch writes both from the repository's history).
+BASE_DIR   := build/base
+BASE_PATCH := flow/base/rtl_1_1.patch
+BASE_SUMS  := flow/base/rtl_1_1.sha256
+BASE_JSON  := $(BASE_DIR)/design.json
+BASE_RTL   := $(addprefix $(BASE_DIR)/,$(RTL_FILES))
+
+$(STAMP_DIR)/base_rtl.sha: FORCE
+	$(call update_stamp,$(RTL_FILES) $(BASE_PATCH) $(BASE_SUMS) $(DESIGN_JSON))
+
+$(BASE_JSON): $(STAMP_DIR)/base_rtl.sha
+	rm -rf $(BASE_DIR)/rtl
+	mkdir -p $(BASE_DIR)
+	cp -r rtl $(BASE_DIR)/rtl
+	patch -s -p1 -d $(BASE_DIR) < $(BASE_PATCH)
+	cd $(BASE_DIR) && sha256sum --check --quiet $(abspath $(BASE_SUMS))
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); design["files"] = [sys.argv[2] + "/" + name for name in design["files"]]; json.dump(design, sys.stdout, indent=2)' \
+	  $(DESIGN_JSON) $(BASE_DIR) > $@
+
+# Only the source list counts, in its order, and not the rest of the file.
+$(STAMP_DIR)/1_synth.sha: FORCE | $(BASE_JSON)
+	$(call update_stamp,$(BASE_RTL) flow/config.mk constraints/clocks_func.sdc)
 
 $(FLOW_DIR)/1_synth.v: $(STAMP_DIR)/1_synth.sha
 	@mkdir -p $(LOG_DIR)
 	rm -rf $(ORFS_DIR)
 	$(MEASURE) $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
-	  DESIGN_JSON=$(abspath $(DESIGN_JSON)) WORK_HOME=$(ORFS_DIR) synth \
+	  DESIGN_JSON=$(abspath $(BASE_JSON)) WORK_HOME=$(ORFS_DIR) synth \
 	  > $(LOG_DIR)/1_synth.log 2>&1
 	cp $(ORFS_DIR)/results/ihp-sg13g2/meadowfoam/base/1_2_yosys.v $@
+
+# The current RTL, synthesized alone, is the reference of the equivalence
+# check on the changed layout.
+RTL_SYNTH_DIR := build/rtl_synth
+
+rtl-synth: $(RTL_SYNTH_DIR)/1_synth.v
+
+$(STAMP_DIR)/rtl_synth.sha: FORCE
+	$(call update_stamp,$(RTL_FILES) flow/config.mk constraints/clocks_func.sdc)
+
+$(RTL_SYNTH_DIR)/1_synth.v: $(STAMP_DIR)/rtl_synth.sha
+	@mkdir -p $(LOG_DIR) $(RTL_SYNTH_DIR)
+	rm -rf $(abspath $(RTL_SYNTH_DIR)/orfs)
+	$(MEASURE) $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
+	  DESIGN_JSON=$(abspath $(DESIGN_JSON)) WORK_HOME=$(abspath $(RTL_SYNTH_DIR)/orfs) synth \
+	  > $(LOG_DIR)/rtl_synth.log 2>&1
+	cp $(RTL_SYNTH_DIR)/orfs/results/ihp-sg13g2/meadowfoam/base/1_2_yosys.v $@
+
+# Writes the patch and hash list of release 1.1's RTL from the history
+BASE_COMMIT := 6c372b0
+
+base-patch:
+	{ echo "Release 1.1's RTL from the current RTL, written by make base-patch"; \
+	  git diff --no-color -R $(BASE_COMMIT) -- $(RTL_FILES); } > $(BASE_PATCH)
+	{ echo "# SHA-256 of release 1.1's RTL, written by make base-patch"; \
+	  for file in $(RTL_FILES); do echo "$$(git show $(BASE_COMMIT):$$file | sha256sum | cut -d ' ' -f 1)  $$file"; done; } > $(BASE_SUMS)
 
 # -----------------------------------------------------------------------------
 # OpenROAD stages
@@ -98,7 +145,55 @@ $(eval $(call stage,5_7_fix,$(FLOW_DIR)/5_6_touch.odb,flow/scripts/eco_fix.tcl,f
 # A third design-rule pass on the routed database of stage 5_7_fix, which
 # changes and routes only what that stage's routing moved over a margin
 $(eval $(call stage,5_8_touch,$(FLOW_DIR)/5_7_fix.odb,flow/scripts/eco_touch3.tcl,flow/scripts/eco_touch.tcl flow/scripts/eco_common.tcl flow/scripts/eco_sizing.tcl $(ECO_INPUTS)))
+# Release 1.1's final database, the base of release 1.2
 $(eval $(call stage,6_final,$(FLOW_DIR)/5_8_touch.odb,flow/scripts/final.tcl))
+
+# The metal change starts only from a base whose databases match release
+# 1.1's release run; the check runs each time the stage does.
+BASE_HASHES := flow/base/release_1_1.sha256
+METAL_INPUTS := flow/scripts/eco_common.tcl flow/scripts/corner_liberty.tcl $(BASE_HASHES) scripts/base_check
+
+$(STAMP_DIR)/7_1_metal.sha: FORCE | $(FLOW_DIR)/6_final.odb
+	$(call update_stamp,$(FLOW_DIR)/6_final.odb flow/scripts/eco_metal.tcl $(METAL_INPUTS))
+
+$(FLOW_DIR)/7_1_metal.odb: $(STAMP_DIR)/7_1_metal.sha | $(FLOW_DIR)/6_final.odb
+	@mkdir -p $(LOG_DIR)
+	scripts/base_check $(BASE_HASHES) $(FLOW_DIR)
+	$(MEASURE) $(OPENROAD) flow/scripts/eco_metal.tcl > $(LOG_DIR)/7_1_metal.log 2>&1 || (tail -n 20 $(LOG_DIR)/7_1_metal.log; exit 1)
+	@tail -n 1 $(LOG_DIR)/7_1_metal.log
+
+base-check:
+	scripts/base_check $(BASE_HASHES) $(FLOW_DIR)
+
+# A list with one prefix changed must fail on that database alone.
+base-check-fault:
+	@mkdir -p $(LOG_DIR)
+	sed '/6_final.odb/s/^0/1/' $(BASE_HASHES) > $(LOG_DIR)/base_damaged.sha256
+	! scripts/base_check $(LOG_DIR)/base_damaged.sha256 $(FLOW_DIR) > $(LOG_DIR)/base_damaged.log
+	grep -x "base_check: 6_final.odb is 0476948e174a200d, not 1476948e174a200d" $(LOG_DIR)/base_damaged.log
+	grep -x "base_check: FAIL, 1 of 4 databases differ from release 1.1" $(LOG_DIR)/base_damaged.log
+
+# The metal change run a second time from the same base must write the
+# same database byte for byte.
+metal-repeat: $(FLOW_DIR)/7_1_metal.odb
+	scripts/base_check $(BASE_HASHES) $(FLOW_DIR)
+	METAL_OUT=$(FLOW_DIR)/7_1_metal_repeat.odb $(MEASURE) $(OPENROAD) flow/scripts/eco_metal.tcl \
+	  > $(LOG_DIR)/7_1_metal_repeat.log 2>&1 || (tail -n 20 $(LOG_DIR)/7_1_metal_repeat.log; exit 1)
+	sha256sum $(FLOW_DIR)/7_1_metal.odb $(FLOW_DIR)/7_1_metal_repeat.odb
+	cmp $(FLOW_DIR)/7_1_metal.odb $(FLOW_DIR)/7_1_metal_repeat.odb
+
+# The same comparison between the base and the changed database must fail.
+metal-repeat-fault: $(FLOW_DIR)/7_1_metal.odb
+	! cmp -s $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/7_1_metal.odb
+
+# Release 1.2's final database, with the views of it in build/final
+$(eval $(call stage,7_2_final,$(FLOW_DIR)/7_1_metal.odb,flow/scripts/final.tcl))
+$(FLOW_DIR)/6_final.odb: private export FINAL_INPUT := 5_8_touch
+$(FLOW_DIR)/6_final.odb: private export FINAL_STAGE := 6_final
+$(FLOW_DIR)/6_final.odb: private export FINAL_DIR   := $(BASE_DIR)
+$(FLOW_DIR)/7_2_final.odb: private export FINAL_INPUT := 7_1_metal
+$(FLOW_DIR)/7_2_final.odb: private export FINAL_STAGE := 7_2_final
+$(FLOW_DIR)/7_2_final.odb: private export FINAL_DIR   := build/final
 
 floorplan: $(FLOW_DIR)/2_6_pdn.odb
 global: $(FLOW_DIR)/3_1_global.odb
@@ -113,7 +208,9 @@ touch: $(FLOW_DIR)/5_5_touch.odb
 touch2: $(FLOW_DIR)/5_6_touch.odb
 fix: $(FLOW_DIR)/5_7_fix.odb
 touch3: $(FLOW_DIR)/5_8_touch.odb
-final: $(FLOW_DIR)/6_final.odb
+base: $(FLOW_DIR)/6_final.odb
+metal: $(FLOW_DIR)/7_1_metal.odb
+final: $(FLOW_DIR)/7_2_final.odb
 
 # -----------------------------------------------------------------------------
 # GDS
@@ -126,23 +223,33 @@ SRAM         := RM_IHPSG13_1P_512x64_c2_bm_bist
 
 gds: $(FINAL_DIR)/meadowfoam.gds
 
+# Release 1.2's GDS from stage 7_2_final in build/final, and release 1.1's
+# from stage 6_final in build/base, for the mask comparison.
+# $(1) folder, $(2) stage, $(3) log
+define gds_rules
 # KLayout finds the LEFs relative to the DEF's folder, and a DEF streamed
 # with a technology file made for another folder loses its vias.
-$(FINAL_DIR)/klayout.lyt: $(FLOW_DIR)/6_final.odb
-	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
-	  --template $(PLATFORM_DIR)/sg13g2.lyt --output $@ \
-	  --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(SRAM).lef \
-	  --reference-dir $(FINAL_DIR) --map-files $(PLATFORM_DIR)/sg13g2.map
+$(1)/klayout.lyt: $(FLOW_DIR)/$(2).odb
+	$$(PYTHON_EXE) $$(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $$(PLATFORM_DIR)/sg13g2.lyt --output $$@ \
+	  --lef-files $$(PLATFORM_DIR)/lef/sg13g2_tech.lef $$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $$(SRAM_DIR)/lef/$$(SRAM).lef \
+	  --reference-dir $(1) --map-files $$(PLATFORM_DIR)/sg13g2.map
 
 # The SRAM's LEF also declares the cells of its bit-cell kit, which no
 # instance uses and which its GDS does not hold.
-$(FINAL_DIR)/meadowfoam.gds: $(FLOW_DIR)/6_final.odb $(FINAL_DIR)/klayout.lyt
-	GDS_ALLOW_EMPTY='RM_IHPSG13_1P_BITKIT_.*' $(MEASURE) klayout -zz -rd design_name=meadowfoam -rd in_def=$(FINAL_DIR)/meadowfoam.def \
-	  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(SRAM).gds" \
-	  -rd seal_file="" -rd layer_map="" -rd tech_file=$(FINAL_DIR)/klayout.lyt \
-	  -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py > $(LOG_DIR)/6_gds.log 2>&1 \
-	  || (tail -n 20 $(LOG_DIR)/6_gds.log; exit 1)
-	@grep -q "No orphan cells" $(LOG_DIR)/6_gds.log
+$(1)/meadowfoam.gds: $(FLOW_DIR)/$(2).odb $(1)/klayout.lyt
+	GDS_ALLOW_EMPTY='RM_IHPSG13_1P_BITKIT_.*' $$(MEASURE) klayout -zz -rd design_name=meadowfoam -rd in_def=$(1)/meadowfoam.def \
+	  -rd in_files="$$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $$(SRAM_DIR)/gds/$$(SRAM).gds" \
+	  -rd seal_file="" -rd layer_map="" -rd tech_file=$(1)/klayout.lyt \
+	  -rd out_file=$$@ -r $$(FLOW_HOME)/util/def2stream.py > $$(LOG_DIR)/$(3).log 2>&1 \
+	  || (tail -n 20 $$(LOG_DIR)/$(3).log; exit 1)
+	@grep -q "No orphan cells" $$(LOG_DIR)/$(3).log
+endef
+
+$(eval $(call gds_rules,$(FINAL_DIR),7_2_final,7_gds))
+$(eval $(call gds_rules,$(BASE_DIR),6_final,6_gds))
+
+base-gds: $(BASE_DIR)/meadowfoam.gds
 
 layout-image: $(FINAL_DIR)/layout.png
 
@@ -161,7 +268,7 @@ $(FINAL_DIR)/layout.png: $(FINAL_DIR)/meadowfoam.gds scripts/layout_image.py
 VIEWS_ODB ?= build/final/meadowfoam.odb
 VIEWS_DIR ?= build/views
 
-build/final/meadowfoam.odb: $(FLOW_DIR)/6_final.odb
+build/final/meadowfoam.odb: $(FLOW_DIR)/7_2_final.odb
 
 views: $(VIEWS_ODB)
 	@mkdir -p $(VIEWS_DIR)
@@ -344,6 +451,33 @@ CLOCK_ODB ?= build/final/meadowfoam.odb
 clock-report: $(CLOCK_ODB)
 	CLOCK_ODB=$(CLOCK_ODB) $(OWN_ROAD) scripts/clock_report.tcl
 
+# Worst setup and hold path of each mode and corner, each read from the
+# mode's own files as the sign-off command reads them, and the worst path
+# through the nets of the metal change, on the hand-off views' parasitics
+# (make views first). Every mode and corner must print both paths.
+TIMING_DIR ?= build/metal_timing
+
+metal-timing: $(CLOCK_ODB)
+	@mkdir -p $(TIMING_DIR)
+	@for mode in func shift bist; do \
+	  for corner in slow typ fast; do \
+	    TIMING_ODB=$(CLOCK_ODB) TIMING_MODE=$$mode TIMING_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) \
+	      $(OWN_ROAD) flow/scripts/metal_timing.tcl > $(TIMING_DIR)/$${mode}_$${corner}.log 2>&1 & \
+	  done; \
+	  wait; \
+	done
+	@for mode in func shift bist; do for corner in slow typ fast; do \
+	  grep "^metal_timing:" $(TIMING_DIR)/$${mode}_$${corner}.log; \
+	  for kind in setup hold; do \
+	    grep -q "^metal_timing: $$mode $$corner $$kind " $(TIMING_DIR)/$${mode}_$${corner}.log || \
+	      { echo "metal_timing: $$mode $$corner gave no $$kind path"; exit 1; }; \
+	  done; \
+	done; done
+
+# Without the views' parasitics the report must stop, not print a path.
+metal-timing-fault: $(CLOCK_ODB)
+	! $(MAKE) --no-print-directory metal-timing VIEWS_DIR=$(TIMING_DIR)/no_views TIMING_DIR=$(TIMING_DIR)/fault
+
 # Skew between the clk and axil_aclk pins that the block tolerates, from the
 # crossing paths' slack, one corner a session, on the hand-off views'
 # parasitics (make views first). Each corner and mode must print its bounds.
@@ -400,6 +534,60 @@ check-mbist-fault:
 	scripts/mbist_netlist $(SCAN_ODB) --fault-mask $(FAULT_MASK)
 	! scripts/mbist_netlist $(SCAN_ODB) --fault-mask $(FAULT_MASK) --expect 0 > $(OWN_DIR)/mbist_fault.log 2>&1
 	grep -x "mbist_netlist: FAIL bits 1000100001, expected 0000000000" $(OWN_DIR)/mbist_fault.log
+
+# Register tests of the testbench on the final netlist of the metal
+# revision. Release 1.1's final database, without IN_STALL and with ID
+# 0x4D460100, must fail the identification and input stall tests.
+REGISTER_ODB      ?= $(FLOW_DIR)/7_2_final.odb
+REGISTER_BASE_ODB ?= $(FLOW_DIR)/6_final.odb
+
+.PHONY: check-registers check-registers-fault
+
+check-registers:
+	scripts/register_netlist $(REGISTER_ODB) --work $(OWN_DIR)/registers
+
+check-registers-fault:
+	@mkdir -p $(OWN_DIR)
+	! scripts/register_netlist $(REGISTER_BASE_ODB) --work $(OWN_DIR)/registers_base > $(OWN_DIR)/registers_fault.log 2>&1
+	grep "identification: ID 4d460100, expected 4d460101" $(OWN_DIR)/registers_fault.log
+	grep "in_stall one clock: one-clock stall: IN_STALL 0, expected 1" $(OWN_DIR)/registers_fault.log
+	grep "in_stall clear sweep: stall at offset 0 from its clearing edge reported 0 times" $(OWN_DIR)/registers_fault.log
+	grep -x "register_netlist: FAIL, 2 runs on $(REGISTER_BASE_ODB), not all passed" $(OWN_DIR)/registers_fault.log
+
+# -----------------------------------------------------------------------------
+# Mask comparison of a metal-only release
+# -----------------------------------------------------------------------------
+
+# Flattened XOR of the base release's GDS and the new one on every layer,
+# with the changed layers and their areas; it fails when a layer outside
+# the metal and via masks differs or a cell is placed otherwise (about 80 s
+# on 3 processes). The fault variant passes a copy with one more Metal2
+# rectangle and must fail on a copy with one standard cell moved.
+BASE_GDS     ?= $(BASE_DIR)/meadowfoam.gds
+NEW_GDS      ?= $(FINAL_DIR)/meadowfoam.gds
+MASK_DIR     ?= $(OWN_DIR)/mask_diff
+MASK_THREADS := 3
+
+.PHONY: mask-diff mask-diff-fault
+
+mask-diff:
+	@mkdir -p $(MASK_DIR)
+	$(PYTHON_EXE) scripts/mask_diff.py --threads $(MASK_THREADS) $(BASE_GDS) $(NEW_GDS) > $(MASK_DIR)/mask_diff.log 2>&1 \
+	  || (cat $(MASK_DIR)/mask_diff.log; exit 1)
+	cat $(MASK_DIR)/mask_diff.log
+
+mask-diff-fault:
+	@mkdir -p $(MASK_DIR)/fault
+	$(PYTHON_EXE) tests/cases/extra_metal2.py $(BASE_GDS) $(MASK_DIR)/fault/extra_metal2.gds
+	$(PYTHON_EXE) scripts/mask_diff.py --threads $(MASK_THREADS) $(BASE_GDS) $(MASK_DIR)/fault/extra_metal2.gds > $(MASK_DIR)/fault/extra_metal2.log 2>&1 \
+	  || (cat $(MASK_DIR)/fault/extra_metal2.log; exit 1)
+	grep -E "^10/0 +Metal2\.drawing +metal +20\.0000 +1 +0 " $(MASK_DIR)/fault/extra_metal2.log
+	grep -x "mask_diff: changed layers: Metal2.drawing (10/0)" $(MASK_DIR)/fault/extra_metal2.log
+	$(PYTHON_EXE) tests/cases/moved_cell.py $(BASE_GDS) $(MASK_DIR)/fault/moved_cell.gds
+	! $(PYTHON_EXE) scripts/mask_diff.py --threads $(MASK_THREADS) $(BASE_GDS) $(MASK_DIR)/fault/moved_cell.gds > $(MASK_DIR)/fault/moved_cell.log 2>&1
+	grep -E "^mask_diff: [0-9]+ layers? outside the metal and via masks differ: Activ\.drawing \(1/0\), GatPoly\.drawing \(5/0\), Cont\.drawing \(6/0\)" $(MASK_DIR)/fault/moved_cell.log
+	grep -E "^mask_diff: only in base: sg13g2_[a-z0-9_]+ R0 at " $(MASK_DIR)/fault/moved_cell.log
+	grep -x "mask_diff: FAIL" $(MASK_DIR)/fault/moved_cell.log
 
 # Metal density of the routed GDS against the kit's global and 800 um window
 # rules, as routed and after the kit's own fill (about 8 minutes). A copy

@@ -7,7 +7,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-final_odb=build/flow/6_final.odb
+final_odb=build/flow/7_2_final.odb
 verdicts=()
 failed=0
 
@@ -23,8 +23,9 @@ check() {
   fi
 }
 
-# Layout
-if ! make gds; then
+# Layout: release 1.1's base, release 1.2's change on it, and the reference
+# netlist of the current RTL
+if ! make gds base-gds rtl-synth; then
   echo "signoff.sh: the flow stopped before GDS"
   exit 1
 fi
@@ -36,55 +37,77 @@ fi
 # after more than two hours of the others, one after the other: each group
 # runs its checks in turn in the background and writes its verdicts to a
 # file of its own.
+# The checks take the databases as they stand. A make call that reaches one
+# would otherwise hash every stage's inputs again, and calls side by side
+# would race on the stamps.
+make_built() {
+  make -o build/flow/6_final.odb -o build/flow/7_1_metal.odb -o build/flow/7_2_final.odb \
+    -o build/final/meadowfoam.odb "$@"
+}
+
 own_dir=build/ownchecks
 mkdir -p build/signoff "$own_dir"
 rm -f "$own_dir"/verdicts*
 
 own_checks_main() {
-  check "gate equivalence"         make check-gate-equivalence
-  check "gate equivalence, enable dropped" make check-gate-equivalence-fault
-  check "reset X"                  make check-resets
-  check "reset X, damaged RTL"     make check-resets-fault
-  check "scan shift"               make check-scan SCAN_ODB=$final_odb
-  check "scan shift, offset clocks" make check-scan-offset SCAN_ODB=$final_odb
-  check "scan shift, reverse offsets" make check-scan-offset-reverse SCAN_ODB=$final_odb
-  check "scan shift, stated reverse skew" make check-scan-offset-stated-reverse SCAN_ODB=$final_odb
-  check "scan shift, cut chain"    make check-scan-fault SCAN_ODB=$final_odb
-  check "scan shift, enable dropped" make check-scan-enable-fault SCAN_ODB=$final_odb
-  check "netlist MBIST"            make check-mbist SCAN_ODB=$final_odb
-  check "netlist MBIST, faults"    make check-mbist-fault SCAN_ODB=$final_odb
-  check "clock report"             make clock-report CLOCK_ODB=$final_odb
-  check "peak power"               make peak-power
-  check "peak power, damaged copy" make peak-power-fault
-  check "IR drop and density"      make ir-check
+  check "gate equivalence"         make_built check-gate-equivalence
+  check "gate equivalence, enable dropped" make_built check-gate-equivalence-fault
+  check "reset X"                  make_built check-resets
+  check "reset X, damaged RTL"     make_built check-resets-fault
+  check "scan shift"               make_built check-scan SCAN_ODB=$final_odb
+  check "scan shift, offset clocks" make_built check-scan-offset SCAN_ODB=$final_odb
+  check "scan shift, reverse offsets" make_built check-scan-offset-reverse SCAN_ODB=$final_odb
+  check "scan shift, stated reverse skew" make_built check-scan-offset-stated-reverse SCAN_ODB=$final_odb
+  check "scan shift, cut chain"    make_built check-scan-fault SCAN_ODB=$final_odb
+  check "scan shift, enable dropped" make_built check-scan-enable-fault SCAN_ODB=$final_odb
+  check "netlist MBIST"            make_built check-mbist SCAN_ODB=$final_odb
+  check "netlist MBIST, faults"    make_built check-mbist-fault SCAN_ODB=$final_odb
+  check "clock report"             make_built clock-report CLOCK_ODB=$final_odb
+  check "peak power"               make_built peak-power
+  check "peak power, damaged copy" make_built peak-power-fault
+  check "IR drop and density"      make_built ir-check
   check "IR drop and density, MBIST" env IR_CASE=mbist IR_DIR=build/power/ir_mbist make ir-check
-  check "IR drop, missing tap"     make ir-check-fault
-  check "hand-off views"           make views
-  check "hand-off views, damaged"  make views-fault
-  check "clock pair skew"          make clock-pair-skew CLOCK_ODB=build/final/meadowfoam.odb
-  check "clock pair window"        make check-clock-pair-window
-  check "clock pair window, release 1.0 bounds" make check-clock-pair-window-fault
-  check "tap currents"             make tap-currents
+  check "IR drop, missing tap"     make_built ir-check-fault
+  check "hand-off views"           make_built views
+  check "hand-off views, damaged"  make_built views-fault
+  check "clock pair skew"          make_built clock-pair-skew CLOCK_ODB=build/final/meadowfoam.odb
+  check "clock pair window"        make_built check-clock-pair-window
+  check "clock pair window, release 1.0 bounds" make_built check-clock-pair-window-fault
+  check "tap currents"             make_built tap-currents
+  check "metal change timing"      make_built metal-timing
+  check "metal change timing, no views" make_built metal-timing-fault
   printf '%s\n' "${verdicts[@]}" > "$own_dir/verdicts_main"
 }
 
 own_checks_density() {
-  check "metal density"            make metal-density
-  check "metal density, dense Metal5" make metal-density-fault
+  check "metal density"            make_built metal-density
+  check "metal density, dense Metal5" make_built metal-density-fault
   printf '%s\n' "${verdicts[@]}" > "$own_dir/verdicts_density"
 }
 
 own_checks_antenna() {
-  check "antenna, strict deck"     make check-antenna-strict
+  check "antenna, strict deck"     make_built check-antenna-strict
   printf '%s\n' "${verdicts[@]}" > "$own_dir/verdicts_antenna"
 }
 
 own_checks_antenna_fault() {
-  check "antenna, strict deck, no diodes" make check-antenna-strict-fault
+  check "antenna, strict deck, no diodes" make_built check-antenna-strict-fault
   printf '%s\n' "${verdicts[@]}" > "$own_dir/verdicts_antenna_fault"
 }
 
-groups=(main antenna antenna_fault density)
+own_checks_metal() {
+  check "base, release 1.1 hashes" make_built base-check
+  check "base, damaged hash list"  make_built base-check-fault
+  check "metal change repeat"      make_built metal-repeat
+  check "metal change repeat, base against change" make_built metal-repeat-fault
+  check "mask comparison"          make_built mask-diff
+  check "mask comparison, moved cell" make_built mask-diff-fault
+  check "netlist registers"        make_built check-registers SCAN_ODB=$final_odb
+  check "netlist registers, release 1.1" make_built check-registers-fault
+  printf '%s\n' "${verdicts[@]}" > "$own_dir/verdicts_metal"
+}
+
+groups=(main antenna antenna_fault density metal)
 pids=()
 for group in "${groups[@]}"; do
   "own_checks_$group" > "$own_dir/own_checks_$group.log" 2>&1 &

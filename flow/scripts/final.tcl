@@ -3,13 +3,18 @@
 # Routed database, DEF and netlist for sign-off
 # =============================================================================
 
+# Release 1.1's layout ends here as stage 6_final, the base of release 1.2,
+# whose metal change (stage 7_1_metal) goes through this script again.
+set final_input [expr {[info exists env(FINAL_INPUT)] ? $env(FINAL_INPUT) : "5_8_touch"}]
+set final_stage [expr {[info exists env(FINAL_STAGE)] ? $env(FINAL_STAGE) : "6_final"}]
+set final_dir   [expr {[info exists env(FINAL_DIR)] ? $env(FINAL_DIR) : "build/base"}]
+
 source flow/scripts/load.tcl
-read_db $build_dir/5_8_touch.odb
+read_db $build_dir/$final_input.odb
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 
-set final_dir build/final
 file mkdir $final_dir
 
 # -----------------------------------------------------------------------------
@@ -22,7 +27,7 @@ global_connect
 write_db      $final_dir/meadowfoam.odb
 write_def     $final_dir/meadowfoam.def
 write_verilog $final_dir/meadowfoam.v
-write_stage   6_final
+write_stage   $final_stage
 
 # -----------------------------------------------------------------------------
 # Timing on extracted parasitics
