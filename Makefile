@@ -19,7 +19,7 @@ FLOW_SDC  := constraints/clocks_func.sdc constraints/ports_func.sdc constraints/
 COMMON    := flow/scripts/load.tcl $(FLOW_SDC)
 
 .PHONY: check-clock-pair-window check-clock-pair-window-fault
-.PHONY: all base-gds synth rtl-synth base-patch base metal base-check base-check-fault metal-timing metal-timing-fault metal-repeat metal-repeat-fault floorplan global place cts groute route eco resize touch touch2 fix touch3 final gds gds-digest layout-image views views-fault image congestion check-floorplan check-floorplan-fault bench function coverage early ci signoff clean clock-pair-skew clock-pair-skew-fault tap-currents tap-currents-fault FORCE
+.PHONY: all base-gds synth rtl-synth base-patch base metal base-check base-check-fault metal-timing metal-timing-fault metal-repeat metal-repeat-fault floorplan global place cts groute route eco resize touch touch2 fix touch3 final gds gds-digest layout-image change-image views views-fault image congestion check-floorplan check-floorplan-fault bench function coverage early ci signoff clean clock-pair-skew clock-pair-skew-fault tap-currents tap-currents-fault FORCE
 
 all: place image
 
@@ -260,6 +260,13 @@ gds-digest: $(FINAL_DIR)/meadowfoam.gds
 
 $(FINAL_DIR)/layout.png: $(FINAL_DIR)/meadowfoam.gds scripts/layout_image.py
 	$(PYTHON_EXE) scripts/layout_image.py $< $@
+
+# The metal and vias that differ from release 1.1, widened by 3 um so that
+# a wire shows, over the outline and the macros
+change-image: $(FINAL_DIR)/change.png
+
+$(FINAL_DIR)/change.png: $(BASE_DIR)/meadowfoam.gds $(FINAL_DIR)/meadowfoam.gds scripts/change_image.py
+	$(PYTHON_EXE) scripts/change_image.py $(BASE_DIR)/meadowfoam.gds $(FINAL_DIR)/meadowfoam.gds $@
 
 # -----------------------------------------------------------------------------
 # Hand-off views

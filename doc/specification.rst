@@ -836,6 +836,32 @@ floorplan check fails when a spare cell is not fixed or a register lies more
 than 150 um from every cluster centre. The integration notes list the cells
 and how to find them.
 
+7.7 Metal revisions
+-------------------
+
+A metal revision changes the function in Metal1 to Metal5 and Via1 to Via4
+alone, on the layout of the release before it. The flow builds that base
+from the earlier release's RTL, which a committed patch recovers from the
+current RTL, and the stage of the change starts only if the base databases
+match the SHA-256 prefixes of the earlier release run. The change is
+wired from spare cells and existing nets. No cell is added, removed, moved
+or resized, and no antenna diode is added. Timing is repaired with spare
+buffers and routing, and antenna violations with layer changes. The grid
+stays as it is. The sign-off command compares the final layout with the base
+and must find the same cells in the same places, the same ports, pins and
+outline, and the same top grid layers.
+
+Release 1.2 is the first metal revision. It adds ``STATUS.IN_STALL`` and
+sets the low byte of ``ID`` (interface description, section 2). The flag
+takes two spare flip-flops. The register file's write registers hold for
+one ``axil_aclk`` period, two ``clk`` edges, and the flag must be cleared on
+the second of them, the edge that performs the write, so that a read on
+that edge returns the old value. The second flip-flop copies the decoded
+write one ``clk`` later and marks that edge. Both flip-flops take their
+clock from the ``clk`` leaf of the input stage's own status flags and their
+reset from the same reset net. They are off the scan chains, whose lengths
+and patterns stay as they were (section 6.1).
+
 8 Power grid
 ============
 
