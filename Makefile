@@ -615,6 +615,89 @@ metal-density-fault:
 	grep -x "metal_density: FAIL" $(DENSITY_DIR)/dense_metal5.log
 
 # -----------------------------------------------------------------------------
+# Metal fill
+# -----------------------------------------------------------------------------
+
+# The fill keeps clear of every clock net and of every net under
+# FILL_GUARD_NS of setup slack in any mode, taken from the routed database,
+# so FILL_ODB must be the database that wrote FILL_GDS.
+FILL_GDS         ?= $(FINAL_DIR)/meadowfoam.gds
+FILL_ODB         ?= $(FINAL_DIR)/meadowfoam.odb
+FILL_DIR         ?= build/fill
+FILL_GUARD_NS    ?= 0.6
+FILL_MODES       := func shift bist
+FILL_ROAD        := openroad -no_init -no_splash -exit
+FILL_DRC         := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+FILL_DRC_THREADS ?= 4
+
+.PHONY: metal-fill check-metal-fill check-metal-fill-fault metal-fill-timing
+.PHONY: metal-fill-drc metal-fill-drc-judge metal-fill-drc-fault
+
+# About 3 minutes: the unfilled block's parasitics, the guarded nets of each
+# mode, then the fill
+metal-fill:
+	@mkdir -p $(FILL_DIR)
+	FILL_ODB=$(FILL_ODB) FILL_BOXES= FILL_SPEF=$(FILL_DIR)/unfilled \
+	  $(FILL_ROAD) -threads 4 scripts/metal_fill_extract.tcl > $(FILL_DIR)/extract.log 2>&1 \
+	  || (tail -n 20 $(FILL_DIR)/extract.log; exit 1)
+	pids=""; for mode in $(FILL_MODES); do \
+	  FILL_MODE=$$mode FILL_ODB=$(FILL_ODB) FILL_SPEF=$(FILL_DIR)/unfilled_slow.spef \
+	    FILL_GUARD_NS=$(FILL_GUARD_NS) FILL_NETS=$(FILL_DIR)/nets_$$mode.txt \
+	    $(FILL_ROAD) -threads 1 scripts/metal_fill_nets.tcl > $(FILL_DIR)/nets_$$mode.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || exit 1; done
+	@grep -h "^metal_fill_nets: " $(FILL_DIR)/nets_*.log
+	$(PYTHON_EXE) scripts/metal_fill.py $(FILL_GDS) $(FILL_DIR)/meadowfoam.gds \
+	  --guard $(foreach mode,$(FILL_MODES),$(FILL_DIR)/nets_$(mode).txt) --boxes $(FILL_DIR)/fill_boxes.txt
+
+# Every minimum and maximum of the kit, over the block and in every 800 um
+# window, on the filled GDS (about 30 seconds)
+check-metal-fill:
+	$(PYTHON_EXE) scripts/metal_density.py --filled $(FILL_DIR)/meadowfoam.gds $(FILL_DIR)/density
+
+# The routed block without fill misses Mn.j and MnFil.h.
+check-metal-fill-fault:
+	@mkdir -p $(FILL_DIR)
+	! $(PYTHON_EXE) scripts/metal_density.py --filled $(FILL_GDS) $(FILL_DIR)/fault > $(FILL_DIR)/unfilled.log 2>&1
+	grep -x "metal_density: M2.j Metal2 block is [0-9.]*%, below the minimum of 35%" $(FILL_DIR)/unfilled.log
+	grep -E "^metal_density: M2Fil.h Metal2 window at .* below the minimum of 25%$$" $(FILL_DIR)/unfilled.log
+	grep -x "metal_density: FAIL" $(FILL_DIR)/unfilled.log
+
+# Worst paths of each mode without and with the fill, drawn as a grounded
+# net (an upper bound), after make metal-fill; about 3 minutes
+metal-fill-timing:
+	$(PYTHON_EXE) scripts/metal_fill_estimate.py $(FILL_ODB) $(FILL_DIR)/fill_boxes.txt $(FILL_DIR)/timing
+
+# The kit's DRC and density decks on the filled GDS, about 50 minutes on 4
+# threads. Only the listed rules may be reported, none of them the fill's:
+# the kit's SRAM macro holds Metal1 pin shapes off the grid, Activ density
+# is a base-layer figure, and TopMetal2 is the chip's.
+FILL_DRC_LISTED := metal1_pin_Offgrid AFil.g TM2.c
+FILL_DRC_LOG    ?= $(FILL_DIR)/drc.log
+
+metal-fill-drc:
+	rm -rf $(FILL_DIR)/drc
+	-$(PYTHON_EXE) $(FILL_DRC) --path=$(FILL_DIR)/meadowfoam.gds --topcell=meadowfoam \
+	  --run_dir=$(FILL_DIR)/drc --mp=1 --density_thr=$(FILL_DRC_THREADS) --disable_extra_rules \
+	  > $(FILL_DIR)/drc.log 2>&1
+	$(MAKE) --no-print-directory metal-fill-drc-judge FILL_DRC_LOG=$(FILL_DIR)/drc.log
+
+metal-fill-drc-judge:
+	grep -m 1 "Total DRC Run time" $(FILL_DRC_LOG)
+	@rules=$$(sed -n "s/.*Violated rules are : {\(.*\)}.*/\1/p" $(FILL_DRC_LOG) | tr -d "' " | tr , ' '); \
+	other=$$(for rule in $$rules; do case " $(FILL_DRC_LISTED) " in *" $$rule "*) ;; *) echo $$rule ;; esac; done); \
+	echo "metal-fill-drc: rules reported: $${rules:-none}"; \
+	if [ -n "$$other" ]; then echo "metal-fill-drc: FAIL, rules outside the list:" $$other; exit 1; fi; \
+	echo "metal-fill-drc: PASS"
+
+# A DRC log with a fill spacing error must fail (after make metal-fill-drc).
+metal-fill-drc-fault:
+	sed "s/'AFil.g'/'M2Fil.c'/" $(FILL_DIR)/drc.log > $(FILL_DIR)/drc_fault.log
+	! $(MAKE) --no-print-directory metal-fill-drc-judge FILL_DRC_LOG=$(FILL_DIR)/drc_fault.log > $(FILL_DIR)/drc_fault_judge.log 2>&1
+	grep -x "metal-fill-drc: FAIL, rules outside the list: M2Fil.c" $(FILL_DIR)/drc_fault_judge.log
+
+# -----------------------------------------------------------------------------
 # Peak power and grid
 # -----------------------------------------------------------------------------
 

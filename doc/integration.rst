@@ -430,10 +430,54 @@ lengths of section 6 do not count them. A metal-only change frees a spare
 input by cutting it from its tie net, and a tie net that loses all its loads
 may be left with its tie cell.
 
+Release 1.2 uses 36 spare cells in 13 clusters for ``STATUS.IN_STALL`` and
+the metal revision in ``ID`` (``flow/scripts/eco_metal.tcl``). Table 11
+lists them, and Table 12 what is left in each cluster used. The two
+flip-flops take their clock from ``clknet_leaf_23_clk_regs``, the leaf of
+the input stage's status flags, and their reset from ``u_stream_in/net4638``.
+They are off the scan chains.
+
+.. table:: Table 11. Spare cells used by release 1.2
+
+   ==================  ============================================  ===========================================================
+   Cluster             Cells                                         Use
+   ==================  ============================================  ===========================================================
+   ``input_0``         ``flop_0``, ``flop_1``                        copy of the decoded clear, and ``IN_STALL``
+   ``input_0``         ``nand_0``, ``and_or_0``                      clear on the write's edge, and the flag's next state
+   ``white_10``        ``inverter_0``, ``nor_0``                     stall term, ``s_axis_tvalid`` without ``s_axis_tready``
+   ``south_0``         ``nor_0``, ``nand_0``, ``inverter_0``         STATUS write with byte 0 and bit 4 set
+   ``south_2``         ``nor_0``, ``and_or_0``                       read data bit 4 on a read of STATUS
+   ``south_2``         ``nand_0``, ``nand_1``, ``inverter_0``        read data bit 0 on a read of ID
+   west column         ``buffer_0`` of 10 clusters                   repeaters of the clear, from ``south_0`` to ``white_10``
+   west column         ``buffer_1`` of 12 clusters                   repeaters of the flag, from ``input_0`` to ``south_1``
+   ==================  ============================================  ===========================================================
+
+The west column is the clusters ``south_0``, ``output_0``, ``output_1``,
+``color_8``, ``color_13``, ``color_18``, ``color_23``, ``white_0``,
+``white_5`` and ``white_10``, about 196 um apart, and ``input_0`` at its
+north end. The flag's chain also takes ``buffer_1`` of ``input_0`` and of
+``south_1``, on its way east to the read data registers.
+
+.. table:: Table 12. Spare cells left in the clusters used
+
+   ======================================  =====  =====  =====  ========  ======  =====  =====  ========
+   Cluster                                 flop   nand   nor    inverter  buffer  mux    xor    and_or
+   ======================================  =====  =====  =====  ========  ======  =====  =====  ========
+   ``input_0``                             0      2      2      2         1       1      1      0
+   ``white_10``                            2      3      1      1         0       1      1      1
+   ``south_0``                             2      2      1      1         0       1      1      1
+   ``south_2``                             2      1      1      1         2       1      1      0
+   ``south_1``                             2      3      2      2         1       1      1      1
+   ``output_0`` to ``white_5`` (8)         2      3      2      2         0       1      1      1
+   ======================================  =====  =====  =====  ========  ======  =====  =====  ========
+
+The other 67 clusters are as placed. A later revision that needs a
+repeater along the west column must take one from a cluster further east.
+
 13 Metal density
 ================
 
-The block carries no metal fill. Table 11 gives the density of each metal
+The block carries no metal fill. Table 13 gives the density of each metal
 layer of the routed GDS, over the whole block and in the densest and the
 least dense 800 x 800 um window on a 20 um step, as routed and after the
 kit's own fill script has been run on a copy (``make metal-density``, run
@@ -443,7 +487,7 @@ density of 35% to 60% on Metal1 to Metal5 (Mn.j, Mn.k), 25% to 75% in every
 TM1.d). The window figures lie within 2.5 points of those of any window
 between the steps.
 
-.. table:: Table 11. Metal density, run R7
+.. table:: Table 13. Metal density, run R7
 
    ===========  ========  =============  ============  ==============  =============  ===================
    Layer        Block     Worst window   Least window  Block, filled   Worst, filled  Least window, filled
@@ -468,3 +512,205 @@ settings were not tried. On run R6's GDS every figure was within 0.05
 points of these, and on run R5's within 0.2 points, where the kit's density
 deck (``run_drc.py --density_only``) gave the same block densities to two
 decimals and flagged the same minimums.
+
+14 Metal fill
+=============
+
+The block is handed over with its own fill on Metal1 to Metal4 and
+TopMetal1, which meets every density rule of the kit by itself, over the
+block and in every 800 x 800 um window. ``make metal-fill`` writes the
+filled GDS, ``build/fill/meadowfoam.gds``, from the routed GDS and database
+in ``build/final`` (``FILL_GDS`` and ``FILL_ODB`` name others). The
+sign-off command's DRC and LVS judge the routed GDS without fill, and the
+filled GDS is checked by the kit's DRC (below) and the density check, so
+the fill cell is merged over the signed-off layout as the last step. The
+figures of this section come from release 1.1's layout (run R8), which
+release 1.2 changes in a few wires along the west edge; release 1.2's own
+fill has not been drawn yet. The fill shapes lie on the
+kit's filler datatype (22) in one cell, ``meadowfoam_fill``, placed once in
+the top cell. The same cell holds a nofill marker (datatype 23) over the
+whole outline on Metal1 to Metal5 and TopMetal1. Metal5 meets its rules as
+routed and is not filled, because its densest window (72.45%) lies only
+2.55 points under the window maximum.
+
+Each layer is divided into squares on a grid from the block's lower left
+corner, and each square takes the largest rectangles of free space in it,
+largest first, with the space between fill shapes kept inside the square as
+well as between squares. The fill keeps 1 um inside the outline, 2 um from
+every pin of the block, and 1 um from the outline of each SRAM macro on the
+layers that the macro draws (Metal1 to Metal4), so the macros stay as the
+kit delivers them. A signal wire is a routed wire under 0.4 um wide, and
+supply rails and straps are wider. On Metal1 the fill keeps 0.8 um from
+every shape, because the pins inside the cells lie there and extraction
+does not see what fill adds to them. Table 14 gives the settings and the
+fill that they gave on run R8's layout.
+
+.. table:: Table 14. Fill settings, and the fill of run R8's layout (``make metal-fill``)
+
+   ===========  ========  ==============  ==============  ================  ==========  ========  =============
+   Layer        Square    Space between   Space to        Space to signal   Least       Shapes    Area
+                          fill shapes     metal           wires             side
+   ===========  ========  ==============  ==============  ================  ==========  ========  =============
+   Metal1       5.0 um    0.45 um         0.80 um         0.80 um           1.0 um      94,452    689,176 um2
+   Metal2       5.0 um    0.45 um         0.45 um         0.60 um           1.0 um      111,899   1,096,780 um2
+   Metal3       5.0 um    0.45 um         0.45 um         0.60 um           1.0 um      86,733    914,507 um2
+   Metal4       5.0 um    0.45 um         0.45 um         0.60 um           1.0 um      112,015   1,288,591 um2
+   TopMetal1    10.0 um   3.05 um         3.05 um         3.05 um           5.0 um      13,306    1,012,110 um2
+   ===========  ========  ==============  ==============  ================  ==========  ========  =============
+
+The fill keeps clear of the nets whose timing it would move most. Every
+clock net, and every net whose driver has less than 0.6 ns of setup slack
+in any mode at the slow corner, is guarded: fill keeps 1.5 um from its
+wires on their own layer, and 0.5 um in plan view from them on the layers
+above and below. The slack is taken on the unfilled block, extracted as the
+hand-off views are, with each mode timed from its own constraint files. On
+run R8's database 5,186 nets are guarded in ``func``, 3,858 in ``bist`` and
+1,754 in ``shift``, 1,752 of them clock nets. Because the guarded wires come
+from the database, ``FILL_ODB`` must be the database that wrote
+``FILL_GDS``, and the fill stops when more than 0.1% of the guarded wire
+area is not drawn on the GDS.
+
+Table 15 gives the density of each layer over the block and in the least
+and the densest 800 um window on a 20 um step, before and after fill, on
+run R8's GDS (``make check-metal-fill`` on the filled GDS, and its
+``-fault`` variant on the routed one). The limits are those of section 13,
+and a window figure lies within 2.5 points of that of any window between
+the steps.
+
+.. table:: Table 15. Metal density before and after fill, run R8
+
+   ===========  ========  =============  ==============  ========  =============  ==============
+   Layer        Routed                                   Filled
+   -----------  ---------------------------------------  ---------------------------------------
+   \            Block     Least window   Densest window  Block     Least window   Densest window
+   ===========  ========  =============  ==============  ========  =============  ==============
+   Metal1       26.81%    21.32%         34.48%          41.45%    38.55%         42.11%
+   Metal2       17.41%    6.90%          33.34%          40.71%    31.13%         43.75%
+   Metal3       20.83%    9.70%          38.35%          40.26%    30.69%         43.50%
+   Metal4       20.70%    6.12%          40.90%          48.08%    37.81%         53.40%
+   Metal5       54.03%    46.24%         72.45%          54.03%    46.24%         72.45%
+   TopMetal1    21.15%    19.65%         23.50%          42.66%    40.13%         43.56%
+   ===========  ========  =============  ==============  ========  =============  ==============
+
+Every minimum and maximum is met after fill. The closest figures on the
+filled layers are Metal3's block density, 5.26 points over the 35% of
+M3.j, and Metal3's least window, 5.69 points over the 25% of M3Fil.h, and
+the least windows still lie in the band along the west edge. The kit's
+density deck gives the same block densities to two decimals. The block
+draws no TopMetal2. TM2.c and TM2.d are global rules of the chip, whose
+straps and fill on TopMetal2 cover the block.
+
+The kit's DRC (``run_drc.py`` with its main and density decks, without the
+extra rules, on 4 threads) runs on the filled GDS with ``make
+metal-fill-drc``, which took 46 minutes on run R8's filled GDS. Table
+14 lists every rule that it reports. None comes from the fill, and the
+fill rules of the main deck (MFil.c, MFil.a2, TM1Fil.c, TM1Fil.a1) and its
+off-grid and angle rules give no marker. The target fails on any rule
+outside the table. The extra rules, which hold the fill's least width and
+its spacing (MFil.a1, MFil.b, TM1Fil.a, TM1Fil.b), were not run at this
+size, so ``make metal-fill`` holds every fill shape to its least side, to
+the space between fill shapes and to its square, and stops otherwise.
+
+.. table:: Table 16. Rules that the kit's DRC reports on the filled GDS, run R8
+
+   =======================  =======  ====================================================================  ==============
+   Rule                     Markers  Cause                                                                 Owner
+   =======================  =======  ====================================================================  ==============
+   ``metal1_pin_Offgrid``   16       Metal1 pin shapes off the grid in ``RM_IHPSG13_1P_BLDRV``             kit SRAM macro
+   ``AFil.g``               1        Activ covers 32.84% of the block against a global minimum of 35%      base layers
+   ``TM2.c``                1        the block draws no TopMetal2                                          chip
+   =======================  =======  ====================================================================  ==============
+
+The sign-off command's DRC takes the SRAM macro as a black box, so it does
+not see the first rule. Activ and GatPoly fill lie in the base layers,
+which a metal revision keeps, so ``AFil.g`` stays open for the next
+all-layer release.
+
+``make metal-fill-timing`` estimates the fill's effect on timing. It
+extracts the block twice with the kit's rules, as the hand-off views do,
+once without fill and once with every fill shape drawn as a wire of one
+grounded net. It then times each mode from its own constraint files at the
+slow corner (setup and hold) and at the fast corner (hold), on the 200
+worst endpoints of each kind. Table 17 gives the worst slack of each mode
+on run R8's database and fill, and the largest loss at any of the listed
+endpoints.
+
+.. table:: Table 17. Worst slack without and with fill, run R8 (``make metal-fill-timing``)
+
+   =========  ===============  =========  ==========  ==========  =============
+   Mode       Check            Unfilled   Filled      Change      Largest loss
+   =========  ===============  =========  ==========  ==========  =============
+   ``func``   setup, slow      0.231 ns   0.168 ns    -0.063 ns   0.233 ns
+   ``func``   hold, slow       0.181 ns   0.187 ns    +0.006 ns   0.006 ns
+   ``func``   hold, fast       0.050 ns   0.047 ns    -0.003 ns   0.006 ns
+   ``shift``  setup, slow      0.336 ns   0.291 ns    -0.045 ns   0.268 ns
+   ``shift``  hold, slow       0.181 ns   0.187 ns    +0.006 ns   0.006 ns
+   ``shift``  hold, fast       0.050 ns   0.050 ns    +0.001 ns   0.001 ns
+   ``bist``   setup, slow      0.339 ns   0.285 ns    -0.054 ns   0.233 ns
+   ``bist``   hold, slow       0.206 ns   0.206 ns    0.000 ns    0.007 ns
+   ``bist``   hold, fast       0.053 ns   0.047 ns    -0.006 ns   0.006 ns
+   =========  ===============  =========  ==========  ==========  =============
+
+Grounded fill gives an upper bound, because real fill floats and adds less
+capacitance than a grounded shape at the same place. The worst setup path
+keeps its endpoint in ``func`` and ``shift``. Among the endpoints under
+1 ns of setup slack the largest loss is 0.144 ns in ``func``, 0.045 ns in
+``shift`` and 0.229 ns in ``bist``, the last on an unguarded path that had
+more than 0.6 ns. The largest losses of the table fall on the reset
+recovery paths of one divider, which keep more than 3.9 ns. Hold stays
+positive in every mode. At the fast corner it falls to
+0.047 ns in ``func`` and ``bist``, under the flow's repair margin of
+0.05 ns, on the MBIST enable of one macro. The estimate leaves out the
+coupling between two signal nets through a floating fill shape, which no
+timing of this flow models, the capacitance that Metal1 fill adds to the
+pins inside the cells, and the thickness variation that fill reduces.
+
+The block is therefore handed over filled, and the chip adds no fill over
+it below TopMetal2. The nofill markers keep the kit's fill script, and any
+fill tool that honours them, off the block. The kit's fill script at its
+default spacing leaves Metal1 to Metal4 under their minimums (section 13)
+and does not know the block's guarded nets. The block's own TopMetal1 fill
+replaces the chip's TopMetal1 fill over the block that section 4 asks for,
+and the chip fills TopMetal2 over the block as it does elsewhere. The LEF
+abstract does not show the fill, and its obstructions leave parts of
+Metal2 to Metal5 open, so the chip must route nothing over the block below
+TopMetal2. Its wires reach the pins from outside the outline, and the fill
+keeps 2 um from every pin.
+
+A change of routing moves the guarded nets and the free space, so a metal
+revision is filled again from its own GDS and database with ``make
+metal-fill``, and checked with ``make check-metal-fill``, ``make
+metal-fill-timing`` and ``make metal-fill-drc``.
+
+15 Metal revision 1.2
+=====================
+
+Release 1.2 changes release 1.1's layout in Metal1 to Metal5 and Via1 to
+Via4 alone. Table 18 lists the GDS layers that differ from release 1.1's
+and the area of each difference, from ``make mask-diff`` on trial M3
+(Trials M1 to M3 record), and these are the masks to make again. Every
+other layer, the 231,390 placed cells among them, is release 1.1's, and
+TopVia1, TopMetal1 and TopMetal2 are unchanged.
+
+.. table:: Table 18. Masks that change in release 1.2, trial M3
+
+   ==========  ===============  =================  ==========
+   GDS layer   Name             Difference (um2)   Polygons
+   ==========  ===============  =================  ==========
+   8/0         Metal1.drawing   0.19               14
+   19/0        Via1.drawing     3.20               108
+   10/0        Metal2.drawing   372.35             343
+   29/0        Via2.drawing     12.67              351
+   30/0        Metal3.drawing   667.86             187
+   49/0        Via3.drawing     3.43               95
+   50/0        Metal4.drawing   787.14             56
+   66/0        Via4.drawing     0.79               22
+   67/0        Metal5.drawing   36.93              11
+   ==========  ===============  =================  ==========
+
+The register map of release 1.2 adds ``STATUS.IN_STALL`` and reads ``ID`` as
+``0x4D460101`` (interface description, section 2). Software can tell the
+metal revision from the low byte of ``ID``. The two flip-flops of the
+change are not scanned, so the scan patterns of release 1.1 apply
+unchanged and do not test them, their set and clear logic, or the flag's
+read path up to ``s_axil_rdata[4]``.

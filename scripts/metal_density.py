@@ -228,6 +228,15 @@ def steps(low, high, step):
 
 # The densest window near the given ones, on the fine grid
 def fine_worst(layout, top, layer, outline, corners, window_um, shift):
+    return max(fine_windows(layout, top, layer, outline, corners, window_um, shift))
+
+
+# The least dense window near the given ones, on the fine grid
+def fine_least(layout, top, layer, outline, corners, window_um, shift):
+    return min(fine_windows(layout, top, layer, outline, corners, window_um, shift))
+
+
+def fine_windows(layout, top, layer, outline, corners, window_um, shift):
     positions = set()
     for x, y in corners:
         xs = steps(max(outline.left, x - shift), min(outline.right - window_um, x + shift),
@@ -243,12 +252,12 @@ def fine_worst(layout, top, layer, outline, corners, window_um, shift):
     metal.merge()
 
     window_area = window_um * window_um
-    worst = (0.0, None)
+    densities = []
     for x, y in sorted(positions):
         window = db.Region(db.DBox(x, y, x + window_um, y + window_um).to_itype(layout.dbu))
         density = (metal & window).area() * layout.dbu * layout.dbu / window_area
-        worst = max(worst, (density, (x, y)))
-    return worst
+        densities.append((density, (x, y)))
+    return densities
 
 
 # -----------------------------------------------------------------------------
@@ -335,12 +344,104 @@ def position(point):
     return f"({point[0]:.1f}, {point[1]:.1f})"
 
 
+# -----------------------------------------------------------------------------
+# Filled block
+# -----------------------------------------------------------------------------
+
+# A filled block must meet every minimum and maximum itself, globally and in
+# every window. Windows near a minimum are evaluated again on the fine grid,
+# as those near a maximum are.
+def judge_filled(layout, top, outline, measured, figures_by_layer, rules, failures, margin,
+                 shift, window_um, started):
+    for name, layer, _, window_rules in measured:
+        if not window_rules:
+            continue
+        limit = limit_of(window_rules[0], rules)
+        figure = figures_by_layer[name]
+        if figure["least"][0] < limit or figure["least"][0] - margin >= limit:
+            continue
+        near = [corner for density, corner in figure["windows"] if density - margin < limit]
+        if len(near) > FINE_WINDOWS:
+            failures.append(f"{window_rules[0]} {name}: {len(near)} windows lie within "
+                            f"{100 * margin:.1f} points of the minimum, undecided")
+            continue
+        figure["least"] = min(figure["least"],
+                              fine_least(layout, top, layer, outline, near, window_um, shift))
+        figure["fine_least"] = True
+        print(f"metal_density: {name}, {len(near)} windows within {100 * margin:.1f} points of "
+              f"{100 * limit:.0f}% evaluated again at a {FINE_STEP_UM:.0f} um step")
+    print()
+
+    # Density by layer
+    row = "{:<10} {:>7} {:>7} {:<20} {:>7} {:<20}"
+    header = row.format("Layer", "Block", "Worst", "at (x, y) um", "Least", "at (x, y) um")
+    print(header)
+    print("-" * len(header))
+    for name, _, _, _ in measured:
+        figure = figures_by_layer[name]
+        print(row.format(name, percent(figure["block"]), percent(figure["worst"][0]),
+                         position(figure["worst"][1]), percent(figure["least"][0]),
+                         position(figure["least"][1])))
+    print()
+
+    # Kit rules
+    row = "{:<9} {:<10} {:<8} {:>8} {:>8}  {}"
+    header = row.format("Rule", "Layer", "Limit", "Value", "Margin", "Verdict")
+    print(header)
+    print("-" * len(header))
+    for name, _, global_rules, window_rules in measured:
+        figure = figures_by_layer[name]
+        checks = [(global_rules[0], "block", "min", 0.0), (global_rules[1], "block", "max", 0.0)]
+        if window_rules:
+            least_margin = FINE_STEP_UM / window_um if figure.get("fine_least") else margin
+            worst_margin = FINE_STEP_UM / window_um if figure.get("fine") else margin
+            checks += [(window_rules[0], "least", "min", least_margin),
+                       (window_rules[1], "worst", "max", worst_margin)]
+        for rule, key, kind, rule_margin in checks:
+            limit = limit_of(rule, rules)
+            value = figure[key]
+            where = "block"
+            if key != "block":
+                where = f"window at {position(value[1])}"
+                value = value[0]
+            text = f"{rule} {name} {where} is {100 * value:.2f}%"
+            if kind == "min" and value < limit:
+                verdict = "below"
+                failures.append(f"{text}, below the minimum of {100 * limit:.0f}%")
+            elif kind == "max" and value > limit:
+                verdict = "above"
+                failures.append(f"{text}, above the maximum of {100 * limit:.0f}%")
+            elif abs(value - limit) < rule_margin:
+                verdict = "undecided"
+                failures.append(f"{text}, within {100 * rule_margin:.2f} points of the "
+                                f"{'minimum' if kind == 'min' else 'maximum'} of "
+                                f"{100 * limit:.0f}%, undecided")
+            else:
+                verdict = "met"
+            print(row.format(rule, name, f"{kind} {100 * limit:.0f}%", percent(value),
+                             f"{100 * abs(value - limit):.2f}", verdict))
+    print()
+
+    print(f"metal_density: {len(measured)} layers of the filled block in "
+          f"{time.time() - started:.0f} s")
+    for line in failures:
+        print(f"metal_density: {line}")
+    if failures:
+        print("metal_density: FAIL")
+        return 1
+    print("metal_density: PASS")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Metal density of a routed GDS")
     parser.add_argument("gds")
     parser.add_argument("work_dir")
     parser.add_argument("--top", default="meadowfoam")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--filled", action="store_true",
+                        help="judge the GDS as it is, a filled block, against every minimum "
+                             "and maximum")
     arguments = parser.parse_args()
 
     started = time.time()
@@ -400,6 +501,10 @@ def main():
         figure["fine"] = True
         print(f"metal_density: {name}, {len(near)} windows within {100 * margin:.1f} points of "
               f"{100 * limit:.0f}% evaluated again at a {FINE_STEP_UM:.0f} um step")
+
+    if arguments.filled:
+        return judge_filled(layout, top, outline, measured, routed, rules, failures, margin,
+                            shift, window_um, started)
 
     # After the kit's fill
     filled_layout, filled_top = kit_fill(arguments.gds, outline, arguments.work_dir, pdk_root)

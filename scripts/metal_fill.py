@@ -1,0 +1,392 @@
+#!/usr/bin/env python3
+# =============================================================================
+# metal_fill.py
+# Metal fill of the block's routed GDS
+# =============================================================================
+
+import argparse
+import math
+import os
+import sys
+import time
+
+import klayout.db as db
+
+# -----------------------------------------------------------------------------
+# Settings
+# -----------------------------------------------------------------------------
+
+# Each layer is cut into squares on a fixed grid, and every square takes the
+# largest rectangles of free space inside it. Fill keeps the kit's spacing
+# from supply wires and cell shapes and more from signal wires. On Metal1 it
+# keeps 0.8 um from every shape, because the pins in the cells lie there and
+# extraction does not see what fill adds to them.
+#
+# name, GDS layer, square, space between squares, space to metal, space to
+# signal wires, least side (um)
+FILL = [
+    ("Metal1",    8,   5.0,  0.45, 0.80, 0.80, 1.0),
+    ("Metal2",    10,  5.0,  0.45, 0.45, 0.60, 1.0),
+    ("Metal3",    30,  5.0,  0.45, 0.45, 0.60, 1.0),
+    ("Metal4",    50,  5.0,  0.45, 0.45, 0.60, 1.0),
+    ("TopMetal1", 126, 10.0, 3.05, 3.05, 3.05, 5.0),
+]
+
+# Layers from the bottom, with the routed database's names
+STACK = [("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67),
+         ("TopMetal1", 126)]
+
+# Routed signal wires are the top cell's own shapes under this width; supply
+# rails and straps are wider, and cell shapes lie in the cells.
+SIGNAL_WIDTH_UM = 0.4
+
+# Wires of guarded nets (near-critical and clock nets, from the routed
+# database) keep fill this far on their own layer, and in plan view on the
+# layers above and below them, where area coupling would dominate.
+GUARD_SPACE_UM  = 1.5
+GUARD_SHADOW_UM = 0.5
+
+# Metal5 meets its rules as routed and stays unfilled. Its densest window is
+# within 2.55 points of the window maximum, and fill there would only add
+# coupling to the divider's long wires.
+NOFILL_ONLY = [("Metal5", 67)]
+
+DRAWING = 0
+PIN     = 2
+FILLER  = 22
+NOFILL  = 23
+TRANS   = (26, 0)
+SRAM    = (25, 0)
+NO_METAL_FILLER = (160, 0)
+
+# Space to TRANS (MFil.d, TM1Fil.d)
+TRANS_SPACE = {"TopMetal1": 4.9}
+TRANS_SPACE_METAL = 1.0
+
+# The chip routes to the pins from outside the outline, so fill keeps clear
+# of the edge and of every pin by more than the kit's spacing.
+EDGE_UM  = 1.0
+PIN_UM   = 2.0
+MACRO_UM = 1.0
+
+TILE_UM = 150.0
+GRID_UM = 0.005
+
+
+def fail(message):
+    print(f"metal_fill: {message}")
+    print("metal_fill: FAIL")
+    sys.exit(1)
+
+
+# -----------------------------------------------------------------------------
+# Rectangles
+# -----------------------------------------------------------------------------
+
+# Largest rectangle inside a rectilinear piece, by the histogram method over
+# the grid of its own coordinates
+def largest_rectangle(polygon):
+    xs = sorted({point.x for point in polygon.each_point_hull()})
+    ys = sorted({point.y for point in polygon.each_point_hull()})
+    for hole in range(polygon.holes()):
+        xs = sorted(set(xs) | {point.x for point in polygon.each_point_hole(hole)})
+        ys = sorted(set(ys) | {point.y for point in polygon.each_point_hole(hole)})
+    doubled = polygon.transformed(db.ICplxTrans(2.0))
+    inside = [[doubled.inside(db.Point(xs[i] + xs[i + 1], ys[j] + ys[j + 1]))
+               for i in range(len(xs) - 1)] for j in range(len(ys) - 1)]
+
+    best = (0, None)
+    heights = [0] * (len(xs) - 1)
+    for j in range(len(ys) - 1):
+        for i in range(len(xs) - 1):
+            heights[i] = heights[i] + (ys[j + 1] - ys[j]) if inside[j][i] else 0
+        for left in range(len(xs) - 1):
+            height = None
+            for right in range(left, len(xs) - 1):
+                height = heights[right] if height is None else min(height, heights[right])
+                if height == 0:
+                    break
+                area = (xs[right + 1] - xs[left]) * height
+                if area > best[0]:
+                    best = (area, db.Box(xs[left], ys[j + 1] - height, xs[right + 1], ys[j + 1]))
+    return best[1]
+
+
+def snapped_inward(box, grid):
+    left = -(-box.left // grid) * grid
+    bottom = -(-box.bottom // grid) * grid
+    right = (box.right // grid) * grid
+    top = (box.top // grid) * grid
+    if right <= left or top <= bottom:
+        return None
+    return db.Box(left, bottom, right, top)
+
+
+# -----------------------------------------------------------------------------
+# One layer
+# -----------------------------------------------------------------------------
+
+def macro_cells(layout, top):
+    marker = layout.find_layer(*SRAM)
+    if marker is None:
+        return set()
+    return {instance.cell_index for instance in top.each_inst()
+            if not instance.cell.begin_shapes_rec(marker).at_end()}
+
+
+def signal_wires(layout, top, layer):
+    wires = db.Region()
+    index = layout.find_layer(layer, DRAWING)
+    if index is None:
+        return wires
+    limit = int(round(SIGNAL_WIDTH_UM / layout.dbu))
+    for shape in top.shapes(index).each():
+        box = shape.bbox()
+        width = shape.path_width if shape.is_path() else min(box.width(), box.height())
+        if width < limit:
+            wires.insert(shape.polygon)
+    return wires
+
+
+def fill_layer(layout, top, outline, macros, setting, guards, threads):
+    name, layer, square, space, keep, keep_signal, least = setting
+    dbu = layout.dbu
+    to_dbu = lambda value: int(round(value / dbu))
+
+    # Area open to fill: inside the edge margin, off the macros that draw
+    # on this layer
+    area = db.Region(outline.enlarged(-to_dbu(EDGE_UM), -to_dbu(EDGE_UM)))
+    drawn = layout.find_layer(layer, DRAWING)
+    for instance in top.each_inst():
+        if instance.cell_index in macros and drawn is not None and \
+                not instance.cell.begin_shapes_rec(drawn).at_end():
+            area -= db.Region(instance.bbox().enlarged(to_dbu(MACRO_UM), to_dbu(MACRO_UM)))
+
+    # Squares on a grid from the lower left corner of that area
+    pitch = square + space
+    origin_x = outline.left + to_dbu(EDGE_UM)
+    origin_y = outline.bottom + to_dbu(EDGE_UM)
+    columns = int(math.ceil(outline.width() * dbu / pitch))
+    rows = int(math.ceil(outline.height() * dbu / pitch))
+    squares = db.Region()
+    for column in range(columns):
+        x = origin_x + to_dbu(column * pitch)
+        for row in range(rows):
+            y = origin_y + to_dbu(row * pitch)
+            squares.insert(db.Box(x, y, x + to_dbu(square), y + to_dbu(square)))
+
+    # Tiles whose edges fall in the gaps between squares, so that no square
+    # is split between two tiles
+    per_tile = max(1, int(TILE_UM // pitch))
+    processor = db.TilingProcessor()
+    processor.dbu = dbu
+    processor.threads = threads
+    processor.frame = outline.to_dtype(dbu)
+    processor.tile_size(per_tile * pitch, per_tile * pitch)
+    processor.tile_origin((origin_x - to_dbu(space / 2)) * dbu, (origin_y - to_dbu(space / 2)) * dbu)
+    processor.tiles(columns // per_tile + 2, rows // per_tile + 2)
+    margin = max(keep, keep_signal, GUARD_SPACE_UM, PIN_UM,
+                 TRANS_SPACE.get(name, TRANS_SPACE_METAL)) + 1.0
+    processor.tile_border(margin, margin)
+
+    # The processor keeps references to its input regions, which must live
+    # until it has run. Only the block's own pins count, not the cells'.
+    blocked = []
+    regions = []
+    if drawn is not None:
+        processor.input("metal", layout, top.cell_index(), db.LayerInfo(layer, DRAWING))
+        blocked.append(f"metal.sized({to_dbu(keep)})")
+    regions.append(signal_wires(layout, top, layer))
+    processor.input("signal", regions[-1])
+    blocked.append(f"signal.sized({to_dbu(keep_signal)})")
+    position = [number for _, number in STACK].index(layer)
+    for index, (guard_name, _) in enumerate(STACK):
+        if abs(index - position) > 1 or guard_name not in guards:
+            continue
+        size = GUARD_SPACE_UM if index == position else GUARD_SHADOW_UM
+        regions.append(guards[guard_name])
+        processor.input(f"guard{index}", regions[-1])
+        blocked.append(f"guard{index}.sized({to_dbu(size)})")
+    pins = db.Region()
+    pin = layout.find_layer(layer, PIN)
+    if pin is not None:
+        pins.insert(top.shapes(pin))
+        processor.input("pins", pins)
+        blocked.append(f"pins.sized({to_dbu(max(keep, PIN_UM))})")
+    for tag, (marker_layer, marker_type), size in (
+            ("nofill", (layer, NOFILL), 0.0),
+            ("nometal", NO_METAL_FILLER, 0.0),
+            ("trans", TRANS, TRANS_SPACE.get(name, TRANS_SPACE_METAL))):
+        if layout.find_layer(marker_layer, marker_type) is not None:
+            processor.input(tag, layout, top.cell_index(), db.LayerInfo(marker_layer, marker_type))
+            blocked.append(f"{tag}.sized({to_dbu(size)})")
+    processor.input("area", area)
+    processor.input("squares", squares)
+
+    pieces = db.Region()
+    processor.output("pieces", pieces)
+    free = "(area & _tile)"
+    if blocked:
+        free = f"({free} - ({' + '.join(blocked)}))"
+    processor.queue(f"_output(pieces, {free} & squares & _tile)")
+    processor.execute(f"fill {name}")
+
+    # Rectangles in each square, largest first, each keeping the fill space
+    # from those taken before it. A square is taken whole, because its free
+    # parts can meet corner to corner.
+    grid = to_dbu(GRID_UM)
+    parts_by_square = {}
+    for polygon in pieces.each():
+        box = polygon.bbox()
+        key = ((box.left - origin_x) // to_dbu(pitch), (box.bottom - origin_y) // to_dbu(pitch))
+        parts_by_square.setdefault(key, []).append(polygon)
+    boxes = []
+    for key in sorted(parts_by_square):
+        rest = parts_by_square[key]
+        while rest:
+            candidates = [(box.area(), box) for box in
+                          (snapped_inward(largest_rectangle(part), grid) for part in rest)
+                          if box and min(box.width(), box.height()) >= to_dbu(least)]
+            if not candidates:
+                break
+            box = max(candidates)[1]
+            boxes.append(box)
+            remaining = db.Region()
+            for part in rest:
+                remaining.insert(part)
+            remaining -= db.Region(box.enlarged(to_dbu(space), to_dbu(space)))
+            rest = list(remaining.each())
+
+    # The kit's main deck checks neither the fill's width nor its spacing
+    # (MFil.a1, MFil.b), so the fill is held to them here.
+    fill = db.Region(boxes)
+    fill.merged_semantics = False
+    narrow = fill.width_check(to_dbu(least)).count()
+    close = fill.space_check(to_dbu(space)).count()
+    wide = sum(1 for box in boxes if max(box.width(), box.height()) > to_dbu(square))
+    if narrow or close or wide:
+        fail(f"{name} fill has {narrow} shapes under {least} um, {close} pairs closer than "
+             f"{space} um and {wide} shapes over {square} um")
+
+    # The tiles finish in any order, and the GDS must not depend on it.
+    boxes.sort(key=lambda box: (box.left, box.bottom))
+    return boxes
+
+
+# -----------------------------------------------------------------------------
+# Guarded wires
+# -----------------------------------------------------------------------------
+
+# The wires come from the routed database, which must be the one that wrote
+# the GDS: a guarded wire that is not drawn on the GDS stops the fill.
+def read_guards(paths, layout, top):
+    names = dict(STACK)
+    guards = {}
+    for path in paths:
+        try:
+            handle = open(path)
+        except OSError as error:
+            fail(f"cannot read guarded wires: {error}")
+        with handle:
+            for number, line in enumerate(handle, 1):
+                fields = line.split()
+                if len(fields) != 5 or fields[0] not in names:
+                    fail(f"{path}, line {number}: cannot read '{line.strip()}'")
+                box = db.DBox(*(float(value) for value in fields[1:])).to_itype(layout.dbu)
+                guards.setdefault(fields[0], db.Region()).insert(box)
+    if paths and not guards:
+        fail(f"no guarded wire in {' '.join(paths)}")
+
+    for name, wires in guards.items():
+        wires.merge()
+        index = layout.find_layer(names[name], DRAWING)
+        if index is None:
+            fail(f"guarded {name} wires, but the GDS has no {name}")
+        drawn = db.Region(top.begin_shapes_rec(index))
+        stray = wires - drawn
+        if stray.area() > 0.001 * wires.area():
+            fail(f"{stray.area() / wires.area():.1%} of the guarded {name} wires are not drawn "
+                 f"on the GDS, which must come from the same database")
+    count = sum(wires.count() for wires in guards.values())
+    if paths:
+        print(f"metal_fill: {count} guarded wire shapes on {len(guards)} layers")
+    return guards
+
+
+# -----------------------------------------------------------------------------
+# Main
+# -----------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description="Metal fill of a routed GDS")
+    parser.add_argument("gds")
+    parser.add_argument("filled")
+    parser.add_argument("--top", default="meadowfoam")
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--guard", nargs="*", default=[],
+                        help="files of guarded wires, a layer and a rectangle in um a line")
+    parser.add_argument("--boxes", help="write the fill rectangles to this file (um)")
+    arguments = parser.parse_args()
+
+    started = time.time()
+    if not os.path.isfile(arguments.gds):
+        fail(f"no GDS at {arguments.gds}")
+    layout = db.Layout()
+    layout.read(arguments.gds)
+    top = layout.cell(arguments.top)
+    if top is None:
+        fail(f"{arguments.gds} has no cell {arguments.top}")
+    outline = top.bbox()
+
+    # A second fill over the first would break the fill spacing.
+    for name, layer, *_ in FILL:
+        index = layout.find_layer(layer, FILLER)
+        if index is not None and not top.begin_shapes_rec(index).at_end():
+            fail(f"{arguments.gds} holds {name} fill already (layer {layer}/{FILLER})")
+
+    guards = read_guards(arguments.guard, layout, top)
+
+    macros = macro_cells(layout, top)
+    if not macros:
+        fail(f"{arguments.gds} has no macro with the SRAM marker {SRAM[0]}/{SRAM[1]}")
+
+    fill_cell = layout.create_cell(f"{arguments.top}_fill")
+    boxes_file = open(arguments.boxes, "w") if arguments.boxes else None
+    placed = sum(1 for instance in top.each_inst() if instance.cell_index in macros)
+    print(f"metal_fill: {arguments.gds}, outline {outline.width() * layout.dbu:.2f} x "
+          f"{outline.height() * layout.dbu:.2f} um, {placed} macros kept free")
+
+    row = "{:<10} {:>7} {:>7} {:>7} {:>7} {:>7} {:>9} {:>12}"
+    print(row.format("Layer", "Square", "Space", "Metal", "Signal", "Least", "Shapes", "Area um2"))
+    for setting in FILL:
+        name, layer, square, space, keep, keep_signal, least = setting
+        boxes = fill_layer(layout, top, outline, macros, setting, guards, arguments.threads)
+        if not boxes:
+            fail(f"no {name} fill fits the block")
+        shapes = fill_cell.shapes(layout.layer(layer, FILLER))
+        for box in boxes:
+            shapes.insert(box)
+        if boxes_file:
+            for box in boxes:
+                box = box.to_dtype(layout.dbu)
+                boxes_file.write(f"{name} {box.left:.3f} {box.bottom:.3f} {box.right:.3f} {box.top:.3f}\n")
+        area = sum(box.area() for box in boxes) * layout.dbu * layout.dbu
+        print(row.format(name, f"{square:.2f}", f"{space:.2f}", f"{keep:.2f}", f"{keep_signal:.2f}",
+                         f"{least:.2f}", len(boxes), f"{area:.0f}"))
+    if boxes_file:
+        boxes_file.close()
+
+    # The chip's fill must leave the block as filled here.
+    for name, layer, *_ in FILL + NOFILL_ONLY:
+        fill_cell.shapes(layout.layer(layer, NOFILL)).insert(outline)
+
+    top.insert(db.CellInstArray(fill_cell.cell_index(), db.Trans()))
+    os.makedirs(os.path.dirname(os.path.abspath(arguments.filled)), exist_ok=True)
+    layout.write(arguments.filled)
+    print(f"metal_fill: {arguments.filled} written in {time.time() - started:.0f} s")
+    print("metal_fill: PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
