@@ -602,6 +602,36 @@ parasitics.
      - clean; run R7's databases byte for byte
      - 57%
      - Run R8
+   * - M1
+     - before ``a746c0d``
+     - metal change on run R8's ``6_final.odb``, repeaters every 390 um
+     -
+     -
+     -
+     - 0
+     - 0 router violations, 3 antenna nets
+     - 57%
+     - Trials M1 to M3
+   * - M2
+     - before ``a746c0d``
+     - metal change, repeaters every 196 um
+     - +0.199
+     - 0
+     - +0.0496
+     - 0
+     - 0 router violations, 0 antenna nets
+     - 57%
+     - Trials M1 to M3
+   * - M3
+     - ``a746c0d`` (comments differ)
+     - metal change, stall term beside the ``tvalid`` input buffer; sign-off command's logic and timing checks
+     - +0.231
+     - 0
+     - +0.0496
+     - 0
+     - 0 router violations, 0 antenna nets; ``frozen`` passes
+     - 57%
+     - Trials M1 to M3
 
 Own checks on the placed netlist are recorded in Own Checks on the Placed
 Netlist (runs C1 and C2): the reset X check and the netlist MBIST pass, the
@@ -750,3 +780,11 @@ verdicts.
      - ``6c372b0``
      - SIGNOFF PASS, 29 checks pass; ``--release``: SIGNOFF PASS, 30 checks pass
      - run R7's databases and recorded figures
+   * - frozen, equiv, rtl, structure, crossings, size on trial M3
+     - before ``a746c0d``
+     - no sign-off (``--only``); all six pass
+     - ``frozen``: base layers, ports, pins, pin order, outline and TopVia1 to TopMetal2 unchanged, 0 cells added, removed, resized or moved, 73 nets rerouted; synthesized cells 53,887
+   * - antenna, routing, parasitics, electrical, corners, slack, clocks on trial M3
+     - before ``a746c0d``
+     - no sign-off (``--only``); all seven pass
+     - setup +0.231 ns func, +0.339 ns bist, +0.336 ns shift (``make metal-timing``)

@@ -126,6 +126,43 @@ Figures that got worse in release 1.1, with their cause:
   took 352 s against 311 s. Beside the release runs' first stages CI took
   641 s at `6c372b0` (run R7) and 480 s at `ed5e40b` (run R8).
 
+## Release 1.2
+
+Release 1.2 is the first metal revision: a change of function made with the
+spare cells, in Metal1 to Metal5 and Via1 to Via4 alone, on release 1.1's
+layout (specification, section 7.7). Everything below Metal1 and the grid's
+top layers stay release 1.1's.
+
+- `STATUS` bit 4, `IN_STALL`, is set on every `clk` edge at which
+  `s_axis_tvalid` is high and `s_axis_tready` low, and cleared by writing
+  1 under the rules of the other four flags. `ID` reads `0x4D460101`, and
+  its low byte counts metal revisions (interface description, section 2).
+  Ports, pins, the other registers, the pixel function and the modes are
+  unchanged.
+- The RTL carries the change, so that the next all-layer release builds
+  it. The layout chain up to `6_final` synthesizes release 1.1's RTL,
+  which `flow/base/rtl_1_1.patch` recovers from the current RTL (`make
+  base-patch` writes the patch and its hash list from the history), and
+  `scripts/base_check` holds the base databases to run R7's SHA-256
+  prefixes before the change is applied.
+- Stage `7_1_metal` (`flow/scripts/eco_metal.tcl`) wires 36 spare cells
+  into existing nets. The flag takes two spare flip-flops: the register
+  file's write registers hold for two `clk` edges, and the clear must act
+  on the second, the edge that performs the write, so that a read on that
+  edge returns the old value. The second flip-flop marks that edge. Two
+  repeater chains of spare buffers, one clear signal up and one flag
+  down, run along the west column of clusters, 196 um a hop. No cell is
+  added, removed, moved or resized, and no antenna diode is added.
+- The sign-off command's `frozen` check compares the final layout with
+  `6_final.odb` and keeps the base layers, ports, pins, pin order, outline
+  and the grid's layers TopVia1 to TopMetal2, with no cell left out.
+  `equiv` compares the layout with the current RTL synthesized alone
+  (`make rtl-synth`).
+- Scan no longer covers the two new flip-flops, the set and clear logic
+  between them and the register file, and the flag's read path up to the
+  D input of `s_axil_rdata[4]`. The chains keep their length, and the
+  own scan checks pass unchanged.
+
 ## Release 1.0
 
 Release 1.0 is the commit `5f46f53`, signed off on run R5: `make
@@ -232,17 +269,27 @@ SIGNOFF PASS from `signoff run signoff/meadowfoam.toml` counts as signed off.
 |---|---|
 | `make ci` | **test command**: bench, mutants and coverage by the sign-off command, the gate proof and its damaged copy, synthesis to detailed placement, early sign-off on the placed database, the floorplan check on it and on a damaged copy, and the bench on a deeper color pipeline. The flow runs beside the bench steps, and each step has its own log in `build/ci/` |
 | `make bench`, `make coverage` | testbench runs and coverage on the RTL |
-| `make synth` | ORFS synthesis to `build/flow/1_synth.v` |
+| `make synth` | ORFS synthesis of release 1.1's RTL, the base of the layout, to `build/flow/1_synth.v` (the RTL in `build/base/rtl/`, from `flow/base/rtl_1_1.patch` and checked against its hash list) |
+| `make rtl-synth` | ORFS synthesis of the current RTL alone to `build/rtl_synth/1_synth.v`, the sign-off command's reference netlist |
 | `make place` | floorplan, macros, pins, regions, scan, power grid, global placement, the spare cell clusters (`make spares`, stage `3_1_spares`) and detailed placement |
 | `make cts`, `make groute` | clock trees with timing repair, then global routing with repair on its parasitics |
-| `make route`, `make final`, `make gds` | detailed routing and filler cells, then the ECO stage and the five stages after it, the final database, DEF, netlist and SPEF in `build/final/`, and the GDS |
+| `make route`, `make final`, `make gds` | detailed routing and filler cells, then the ECO stage and the five stages after it, the base, the metal change, the final database, DEF, netlist and SPEF in `build/final/`, and the GDS |
 | `make eco` | the ECO stage on the routed database: the three sign-off modes timed together at the slow and fast corners, each mode's port budgets resolved one corner at a time, design-rule repair to 90% of each slew and capacitance limit (no `sg13g2_buf_1`), setup repair, and hold repair to +0.05 ns in every mode with 0.25 ns more uncertainty on the `clk` and `axil_aclk` crossings, on parasitics extracted in a session of its own; legalization of the changed cells alone, an incremental route of the changed nets, and antenna repair in up to six rounds |
 | `make resize` | the second repair round on the ECO stage's routed database, on its own extraction: design rules to the same 90% margins by sizing drivers up (an `sg13g2_buf_8` beside an SRAM output over 57.6 fF or a logic driver with no larger size over the slew margin, or ahead of the far loads of a net over the fanout limit; `flow/scripts/eco_sizing.tcl`, shared with `make touch`), setup by sizing and pin swaps with a 0.2 ns margin and an `sg13g2_buf_4` beside each weak driver of a long wire on a near-critical path, and hold repair to +0.05 ns in every mode; then the changed cells' nets are routed again with antenna rounds |
 | `make fix` | stage `5_7_fix` on the last pass's routed database: repeater chains along nets over the slew margin whose loads lie over 400 um from the driver, antenna diodes stranded more than 50 um from the rest of a net over the capacitance margin moved beside its driver, the design-rule pass once more, a delay cell ahead of the clock pin of each register that captures a path under +0.36 ns of setup (the flow's view) where its hold and launch slacks leave room (with one ahead of its scan input where that input's hold needs it), and setup repair by sizing and pin swaps to +0.36 ns |
-| `make touch3` | stage `5_8_touch`: the design-rule pass of `make touch` on the routed database of `make fix`, whose database `make final` reads |
+| `make touch3` | stage `5_8_touch`: the design-rule pass of `make touch` on the routed database of `make fix` |
+| `make base` | stage `6_final`, release 1.1's final database, with its DEF, netlist and SPEF in `build/base/` (`make base-gds` streams it) |
+| `make metal` | stage `7_1_metal`: `scripts/base_check` on the base databases, then the change of release 1.2 on spare cells and existing nets, an incremental route of the changed nets on Metal2 to Metal5, and antenna repair by jumpers alone; `make final` writes stage `7_2_final` and `build/final/` from it |
+| `make base-check`, `make metal-repeat` | the base databases against run R7's SHA-256 prefixes, and the metal stage run a second time from the same base, which must write the same database; each with a `-fault` variant (a damaged hash list, and the base against the change) |
+| `make metal-timing` | the worst setup and hold path of each mode at each corner, and the worst through the changed nets, each mode read from its own constraint files in a session of its own on the views' parasitics (after `make views`); its `-fault` variant runs without the views and must stop |
+| `make mask-diff` | release 1.1's GDS against release 1.2's, layer by layer (`scripts/mask_diff.py`): each layer that differs with its area, and every placed cell compared; it fails when a layer outside the metal and via masks differs. Its `-fault` variant passes a copy with one more Metal2 rectangle and must fail on a copy with one cell moved |
+| `make check-registers` | the testbench's register tests, `in_stall` among them, on the netlist of the final database (`scripts/register_netlist`); its `-fault` variant runs them on release 1.1's database and must fail |
+| `make change-image` | picture of the metal and vias that differ from release 1.1 |
+| `make metal-fill`, `make check-metal-fill` | the block's own fill on Metal1 to Metal4 and TopMetal1 in `build/fill/meadowfoam.gds`, clear of clock nets and of nets under 0.6 ns of setup slack (about 3 minutes), and every density minimum and maximum of the kit on it, over the block and in every 800 um window; `check-metal-fill-fault` runs the check on the routed GDS and must fail (integration notes, section 14) |
+| `make metal-fill-timing`, `make metal-fill-drc` | the worst paths of each mode without and with the fill drawn as a grounded net, and the kit's DRC on the filled GDS (about 50 minutes), which fails on any rule outside the three listed; `metal-fill-drc-fault` judges a log with a fill spacing error and must fail |
 | `make touch`, `make touch2` | design rules and hold once more on the second round's routed and extracted database, with the same moves and margins (a logic driver over 90% of the capacitance limit gets its far side's loads behind a buffer halfway to them), and a second time on the first pass's routed database; nothing is rerouted when nothing is over a margin |
 | `make views` | hand-off views in `build/views/`: netlists, LEF abstract, SPEF, Liberty and the SDC of each mode at the slow, typical and fast corners, each corner in a session of its own |
-| `make signoff` | everything above from a clean checkout, `signoff run` and, beside it, the own scripts in four groups (the gate proof, clock pair window, tap currents and metal density among them), with a verdict for each; outside CI, 2 hours 40 minutes to the GDS and 3 hours 13 minutes in all on 15 cores (run R7) |
+| `make signoff` | everything above from a clean checkout, `signoff run` and, beside it, the own scripts in five groups (the base hashes, the metal stage's repeat, the mask comparison, the register tests on the netlist, the gate proof, clock pair window, tap currents and metal density among them), with a verdict for each; outside CI, 2 hours 40 minutes to the GDS and 3 hours 13 minutes in all on 15 cores (run R7) |
 | `make image`, `make congestion`, `make layout-image` | placement picture, congestion map and layout picture |
 | `make gds-digest` | SHA-256 of the final GDS with the writer's dates set to zero (`scripts/gds_digest.py`), to compare a rebuild's GDS with a release run's; it refuses a stream that is cut off or has no end record |
 | `make check-floorplan` | floorplan and scan targets on the placed database, and every register within 150 um of a fixed spare cluster |
@@ -285,9 +332,26 @@ when the content of its inputs changes.
   (runs R7 and R8, section Repeatability). The detailed placement stage
   still calls the tool's mirroring step and carries the hazard that the
   tree stage had; a machine of another kind was not tried.
-- Metal1 to Metal4 stay under the kit's minimum densities (Mn.j 35%,
-  MnFil.h 25%) even after the kit's fill at its default spacing (integration
-  notes, section 13). Denser fill was not tried.
+- Release 1.2 (commit `a746c0d`) is not signed off at this commit. Its
+  release run, R9, is `make signoff` from a clean clone of that commit;
+  it had rebuilt release 1.1's base to run R7's hashes up to `4_cts.odb`
+  and was in the repair rounds when this README was written. Trial M3 on
+  run R8's rebuilt base passed the sign-off command's `frozen`, `equiv`,
+  `rtl`, `structure`, `crossings`, `size`, `slack`, `corners`,
+  `electrical`, `routing`, `antenna` and `clocks` checks (Trials M1 to M3
+  record, in `runs/metal_change/record.rst`); DRC, LVS, power and drop
+  were not run on it.
+- The metal stage reroutes its changed nets, and the detailed router also
+  moved short Metal2 and Metal3 pieces of three neighbouring nets beside
+  the used clusters (trial M3). Marking the other nets do-not-touch did
+  not stop it.
+- The block's own fill meets every density rule on run R8's GDS, release
+  1.1's layout (integration notes, section 14). Release 1.2's own fill has
+  not been drawn. Grounded fill, an upper bound, takes hold at the fast
+  corner to +0.047 ns in `func` and `bist`, under the repair margin of
+  +0.05 ns, and the kit's DRC on the filled GDS reports Activ under its
+  global minimum (AFil.g, 32.84% against 35%), a base-layer figure that a
+  metal revision cannot change.
 - In `shift`, the path from `scan_enable` to the TAP's falling-edge `tdo`
   flip-flop reads -0.710 ns with `scan_enable` free, on half a `tck`
   period, and no mode times it. Whether `scan_enable` may change that close
