@@ -111,8 +111,42 @@ its place. Its ``7_1_metal.odb`` has the SHA-256 prefix
    Metal and vias of trial M3 that differ from release 1.1, widened by
    3 um (``scripts/change_image.py``). The SRAM pairs are shaded.
 
-4 Not done
+4 Own checks on trial M3
+========================
+
+Table 3 gives the own checks that were run on trial M3's final database
+and views, beside release 1.1's figures (run R7).
+
+.. table:: Table 3. Own checks on trial M3
+
+   ====================================================  =========================  =========================
+   Check                                                 Trial M3                   Release 1.1, run R7
+   ====================================================  =========================  =========================
+   Peak power, workload (``make peak-power``)            194.23 mW                  194.22 mW
+   Drop at 1.25 times peak, workload, VDD / VSS          10.40 / 11.43 mV           10.40 / 11.43 mV
+   Drop at 1.25 times peak, MBIST, VDD / VSS             6.09 / 6.82 mV             6.09 / 6.81 mV
+   ``clk`` insertion and skew, slow corner               3.445 / 0.781 ns           3.445 / 0.781 ns
+   Clock pair window, fast corner, lag / lead            0.352 / 0.353 ns           0.350 / 0.353 ns
+   Clock pair window, slow corner, lag / lead            0.640 / 1.081 ns           0.649 / 1.081 ns
+   Largest tap current, VDD                              63.24 mA                   63.24 mA
+   Register tests on the netlist                         pass (2 runs)              not run
+   ====================================================  =========================  =========================
+
+The slow corner's lag fell by 9 ps on the path from the register file's
+settings to ``u_stream_in/input_data[31]``, whose ``tvalid`` input now
+carries the stall term's wire. Every figure stays within its limit.
+
+5 Repeat
+========
+
+Run R9, the release run of release 1.2 at commit ``a746c0d``, rebuilt
+release 1.1's base from a clean clone, matched run R7's four prefixes in
+``scripts/base_check``, and wrote a ``7_1_metal.odb`` whose SHA-256 begins
+``343b5e2a79b5068e``, the same as trial M3's from run R8's base. The two
+commits differ only in comments of ``eco_metal.tcl``.
+
+6 Not done
 ==========
 
-DRC, LVS, power, drop and the other layout checks of the sign-off command
-were not run on the trials. They belong to the release run of release 1.2.
+DRC, LVS and the sign-off command's power and drop checks were not run on
+the trials. They belong to run R9.

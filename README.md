@@ -334,8 +334,12 @@ when the content of its inputs changes.
   tree stage had; a machine of another kind was not tried.
 - Release 1.2 (commit `a746c0d`) is not signed off at this commit. Its
   release run, R9, is `make signoff` from a clean clone of that commit;
-  it had rebuilt release 1.1's base to run R7's hashes up to `4_cts.odb`
-  and was in the repair rounds when this README was written. Trial M3 on
+  it rebuilt release 1.1's base to run R7's four hashes up to
+  `6_final.odb`, wrote trial M3's `7_1_metal.odb` byte for byte
+  (`343b5e2a79b5068e`), and was in its sign-off steps when this README was
+  written. The own checks run on trial M3 gave release 1.1's figures for
+  peak power, drop, the clock tree and the clock pair window (Trials M1 to
+  M3 record, section 4). Trial M3 on
   run R8's rebuilt base passed the sign-off command's `frozen`, `equiv`,
   `rtl`, `structure`, `crossings`, `size`, `slack`, `corners`,
   `electrical`, `routing`, `antenna` and `clocks` checks (Trials M1 to M3
