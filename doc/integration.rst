@@ -180,8 +180,8 @@ a cut. A full array over the 20 x 20 um overlap holds 100 cuts and keeps
 the via drop under 1 mV, and it should be used.
 
 The block's grid covers 21% of the die on TopMetal1, under the kit's global
-minimum density of 25% (TM1.c), so the chip's fill must add TopMetal1 over
-the block outside the grid, where the abstract leaves it free.
+minimum density of 25% (TM1.c). The block's own fill adds TopMetal1 outside
+the grid (section 14), so the chip adds none over the block.
 
 The block's IR budget of 2% counts from its taps. The drop of the chip's own
 grid up to the taps adds to it and must come from the chip's share. The block
@@ -477,7 +477,7 @@ repeater along the west column must take one from a cluster further east.
 13 Metal density
 ================
 
-The block carries no metal fill. Table 13 gives the density of each metal
+The routed GDS carries no metal fill. Table 13 gives the density of each metal
 layer of the routed GDS, over the whole block and in the densest and the
 least dense 800 x 800 um window on a 20 um step, as routed and after the
 kit's own fill script has been run on a copy (``make metal-density``, run
@@ -506,9 +506,8 @@ block's Metal5 (54.03%) under the 60% of M5.k. The kit's fill brings
 TopMetal1 over its minimum of 25% (TM1.c). Metal1 to Metal4 stay under
 their global minimum of 35% (Mn.j) and under the window minimum of 25%
 (MnFil.h) even after the kit's fill at its default spacing, and the least
-dense windows lie along the west and south edges. The chip's fill must
-therefore be denser than the kit's default on Metal1 to Metal4. Denser fill
-settings were not tried. On run R6's GDS every figure was within 0.05
+dense windows lie along the west and south edges. The block's own fill
+(section 14) is therefore denser than the kit's default. On run R6's GDS every figure was within 0.05
 points of these, and on run R5's within 0.2 points, where the kit's density
 deck (``run_drc.py --density_only``) gave the same block densities to two
 decimals and flagged the same minimums.
