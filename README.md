@@ -332,19 +332,22 @@ when the content of its inputs changes.
   (runs R7 and R8, section Repeatability). The detailed placement stage
   still calls the tool's mirroring step and carries the hazard that the
   tree stage had; a machine of another kind was not tried.
-- Release 1.2 (commit `a746c0d`) is not signed off at this commit. Its
-  release run, R9, is `make signoff` from a clean clone of that commit;
-  it rebuilt release 1.1's base to run R7's four hashes up to
-  `6_final.odb`, wrote trial M3's `7_1_metal.odb` byte for byte
-  (`343b5e2a79b5068e`), and was in its sign-off steps when this README was
-  written. The own checks run on trial M3 gave release 1.1's figures for
-  peak power, drop, the clock tree and the clock pair window (Trials M1 to
-  M3 record, section 4). Trial M3 on
-  run R8's rebuilt base passed the sign-off command's `frozen`, `equiv`,
-  `rtl`, `structure`, `crossings`, `size`, `slack`, `corners`,
-  `electrical`, `routing`, `antenna` and `clocks` checks (Trials M1 to M3
-  record, in `runs/metal_change/record.rst`); DRC, LVS, power and drop
-  were not run on it.
+- Release 1.2 (commit `a746c0d`) is not signed off yet. Its release run,
+  R9, is `make signoff` from a clean clone of that commit with an empty
+  build folder. It rebuilt release 1.1's base to run R7's four hashes up to
+  `6_final.odb` and wrote trial M3's `7_1_metal.odb` byte for byte
+  (`343b5e2a79b5068e`). `signoff run signoff/meadowfoam.toml --release` on
+  its build folder, started beside the script's own sign-off run, gave
+  `SIGNOFF PASS meadowfoam: 31 passed; not applicable: rebuilt, levels,
+  faults`, with `frozen`, `equiv`, `rtl`, DRC and LVS passing. The
+  script's own `signoff run --record` was killed by the kernel's
+  out-of-memory killer (9.3 GB resident) while both ran side by side, so
+  run R9 wrote no recorded figures and its `make signoff` has no verdict.
+  Its own checks of the metal, density and antenna groups all pass (the
+  base hashes, the metal stage run again to the same database, the mask
+  comparison, the register tests on the netlist, each with its bad input).
+  A release run that completes, one sign-off run at a time, is still to
+  be made.
 - The metal stage reroutes its changed nets, and the detailed router also
   moved short Metal2 and Metal3 pieces of three neighbouring nets beside
   the used clusters (trial M3). Marking the other nets do-not-touch did
