@@ -531,6 +531,33 @@ tap-currents-fault:
 	! $(PYTHON_EXE) scripts/tap_currents.py build/power/fault/no_vss.lef build/power/ir > build/power/fault/tap_currents.log
 	grep -x "tap_currents: build/power/fault/no_vss.lef has no TopMetal1 tap of VSS" build/power/fault/tap_currents.log
 
+# -----------------------------------------------------------------------------
+# Capacitance that the repair rounds' parasitics carry
+# -----------------------------------------------------------------------------
+
+# A report, not a check: flow/scripts/extract.tcl itself on RC_ODB, and a
+# nominal extraction of the same database, compared net by net
+# (scripts/adjust_rc_report). Its -fault variant gives the report a fast file
+# without nets, which must stop it.
+RC_ODB ?= $(FLOW_DIR)/6_final.odb
+RC_DIR ?= build/adjust_rc
+
+adjust-rc-report:
+	@mkdir -p $(RC_DIR)
+	EXTRACT_ODB=$(RC_ODB) EXTRACT_SPEF=$(RC_DIR)/repair $(OWN_ROAD) flow/scripts/extract.tcl \
+	  > $(RC_DIR)/extract.log 2>&1 || (tail -n 20 $(RC_DIR)/extract.log; exit 1)
+	RC_ODB=$(RC_ODB) RC_SPEF=$(RC_DIR)/nominal.spef $(OWN_ROAD) scripts/adjust_rc_nominal.tcl \
+	  > $(RC_DIR)/nominal.log 2>&1 || (tail -n 20 $(RC_DIR)/nominal.log; exit 1)
+	python3 scripts/adjust_rc_report $(RC_DIR)/nominal.spef $(RC_DIR)/repair_slow.spef \
+	  $(RC_DIR)/repair_fast.spef | tee $(RC_DIR)/report.txt
+
+adjust-rc-report-fault:
+	@mkdir -p $(RC_DIR)/fault
+	sed '/^\*D_NET/,$$d' $(RC_DIR)/repair_fast.spef > $(RC_DIR)/fault/no_nets.spef
+	! python3 scripts/adjust_rc_report $(RC_DIR)/nominal.spef $(RC_DIR)/repair_slow.spef \
+	  $(RC_DIR)/fault/no_nets.spef > $(RC_DIR)/fault/report.log 2>&1
+	grep -x "adjust_rc_report: $(RC_DIR)/fault/no_nets.spef holds no nets" $(RC_DIR)/fault/report.log
+
 check-mbist:
 	scripts/mbist_netlist $(SCAN_ODB)
 
@@ -549,6 +576,7 @@ REGISTER_ODB      ?= $(FLOW_DIR)/7_2_final.odb
 REGISTER_BASE_ODB ?= $(FLOW_DIR)/6_final.odb
 
 .PHONY: check-registers check-registers-fault
+.PHONY: adjust-rc-report adjust-rc-report-fault
 
 check-registers:
 	scripts/register_netlist $(REGISTER_ODB) --work $(OWN_DIR)/registers
