@@ -357,6 +357,13 @@ corner, the imbalance that the block's two trees leave between the pins
 stage clocks up to 0.37 ns later on purpose (specification, section 5.5),
 and the ``tck`` spread the TAP's ``tdo`` flip-flop, clocked 0.10 ns later.
 
+On release 1.2's release run (run R10) every figure of Table 8 is the
+same, but the MBIST peak (141.89 mW), the MBIST drop on VSS (6.82 mV),
+the largest VSS tap current (65.98 mA) and the skew between the ``clk``
+and ``axil_aclk`` pins (``axil_aclk`` at most 0.352 ns later); the change
+adds two flip-flops on the ``clk`` tree's leaves, so the ``clk`` mean
+counts 8,503 registers (Run R10 record, section 3).
+
 11 Port budgets by mode
 =======================
 
@@ -506,7 +513,9 @@ block's Metal5 (54.03%) under the 60% of M5.k. The kit's fill brings
 TopMetal1 over its minimum of 25% (TM1.c). Metal1 to Metal4 stay under
 their global minimum of 35% (Mn.j) and under the window minimum of 25%
 (MnFil.h) even after the kit's fill at its default spacing, and the least
-dense windows lie along the west and south edges. The block's own fill
+dense windows lie along the west and south edges. On release 1.2's routed
+GDS (run R10) every figure of Table 13 lies within 0.04 points of release
+1.1's (Run R10 record, Table 4). The block's own fill
 (section 14) is therefore denser than the kit's default. On run R6's GDS every figure was within 0.05
 points of these, and on run R5's within 0.2 points, where the kit's density
 deck (``run_drc.py --density_only``) gave the same block densities to two
@@ -523,10 +532,11 @@ in ``build/final`` (``FILL_GDS`` and ``FILL_ODB`` name others). The
 sign-off command's DRC and LVS judge the routed GDS without fill, and the
 filled GDS is checked by the kit's DRC (below) and the density check, so
 the fill cell is merged over the signed-off layout as the last step. The
-figures of this section come from release 1.1's layout (run R8), which
-release 1.2 changes in a few wires along the west edge; release 1.2's own
-fill has not been drawn yet. The fill shapes lie on the
-kit's filler datatype (22) in one cell, ``meadowfoam_fill``, placed once in
+figures of this section come from release 1.2's layout (run R10, its
+release run); on release 1.1's layout (run R8) the same settings met the
+same rules, and each density figure there lies within 0.13 points of
+release 1.2's. Section 15 gives the masks that the fill changes. The fill
+shapes lie on the kit's filler datatype (22) in one cell, ``meadowfoam_fill``, placed once in
 the top cell. The same cell holds a nofill marker (datatype 23) over the
 whole outline on Metal1 to Metal5 and TopMetal1. Metal5 meets its rules as
 routed and is not filled, because its densest window (72.45%) lies only
@@ -542,19 +552,19 @@ kit delivers them. A signal wire is a routed wire under 0.4 um wide, and
 supply rails and straps are wider. On Metal1 the fill keeps 0.8 um from
 every shape, because the pins inside the cells lie there and extraction
 does not see what fill adds to them. Table 14 gives the settings and the
-fill that they gave on run R8's layout.
+fill that they gave on run R10's layout.
 
-.. table:: Table 14. Fill settings, and the fill of run R8's layout (``make metal-fill``)
+.. table:: Table 14. Fill settings, and the fill of run R10's layout (``make metal-fill``)
 
    ===========  ========  ==============  ==============  ================  ==========  ========  =============
    Layer        Square    Space between   Space to        Space to signal   Least       Shapes    Area
                           fill shapes     metal           wires             side
    ===========  ========  ==============  ==============  ================  ==========  ========  =============
-   Metal1       5.0 um    0.45 um         0.80 um         0.80 um           1.0 um      94,452    689,176 um2
-   Metal2       5.0 um    0.45 um         0.45 um         0.60 um           1.0 um      111,899   1,096,780 um2
-   Metal3       5.0 um    0.45 um         0.45 um         0.60 um           1.0 um      86,733    914,507 um2
-   Metal4       5.0 um    0.45 um         0.45 um         0.60 um           1.0 um      112,015   1,288,591 um2
-   TopMetal1    10.0 um   3.05 um         3.05 um         3.05 um           5.0 um      13,306    1,012,110 um2
+   Metal1       5.0 um    0.45 um         0.80 um         0.80 um           1.0 um      94,468    688,957 um2
+   Metal2       5.0 um    0.45 um         0.45 um         0.60 um           1.0 um      111,735   1,094,310 um2
+   Metal3       5.0 um    0.45 um         0.45 um         0.60 um           1.0 um      86,640    911,964 um2
+   Metal4       5.0 um    0.45 um         0.45 um         0.60 um           1.0 um      111,913   1,285,476 um2
+   TopMetal1    10.0 um   3.05 um         3.05 um         3.05 um           5.0 um      13,306    1,012,065 um2
    ===========  ========  ==============  ==============  ================  ==========  ========  =============
 
 The fill keeps clear of the nets whose timing it would move most. Every
@@ -563,37 +573,38 @@ in any mode at the slow corner, is guarded: fill keeps 1.5 um from its
 wires on their own layer, and 0.5 um in plan view from them on the layers
 above and below. The slack is taken on the unfilled block, extracted as the
 hand-off views are, with each mode timed from its own constraint files. On
-run R8's database 5,186 nets are guarded in ``func``, 3,858 in ``bist`` and
-1,754 in ``shift``, 1,752 of them clock nets. Because the guarded wires come
+run R10's database 5,250 nets are guarded in ``func``, 3,858 in ``bist``
+and 1,754 in ``shift``, 1,752 of them clock nets (5,186 in ``func`` on run
+R8's). Because the guarded wires come
 from the database, ``FILL_ODB`` must be the database that wrote
 ``FILL_GDS``, and the fill stops when more than 0.1% of the guarded wire
 area is not drawn on the GDS.
 
 Table 15 gives the density of each layer over the block and in the least
 and the densest 800 um window on a 20 um step, before and after fill, on
-run R8's GDS (``make check-metal-fill`` on the filled GDS, and its
+run R10's GDS (``make check-metal-fill`` on the filled GDS, and its
 ``-fault`` variant on the routed one). The limits are those of section 13,
 and a window figure lies within 2.5 points of that of any window between
 the steps.
 
-.. table:: Table 15. Metal density before and after fill, run R8
+.. table:: Table 15. Metal density before and after fill, run R10
 
    ===========  ========  =============  ==============  ========  =============  ==============
    Layer        Routed                                   Filled
    -----------  ---------------------------------------  ---------------------------------------
    \            Block     Least window   Densest window  Block     Least window   Densest window
    ===========  ========  =============  ==============  ========  =============  ==============
-   Metal1       26.81%    21.32%         34.48%          41.45%    38.55%         42.11%
-   Metal2       17.41%    6.90%          33.34%          40.71%    31.13%         43.75%
-   Metal3       20.83%    9.70%          38.35%          40.26%    30.69%         43.50%
-   Metal4       20.70%    6.12%          40.90%          48.08%    37.81%         53.40%
+   Metal1       26.81%    21.32%         34.48%          41.45%    38.55%         42.08%
+   Metal2       17.41%    6.92%          33.34%          40.66%    31.13%         43.62%
+   Metal3       20.83%    9.74%          38.35%          40.21%    30.68%         43.50%
+   Metal4       20.72%    6.14%          40.90%          48.03%    37.81%         53.40%
    Metal5       54.03%    46.24%         72.45%          54.03%    46.24%         72.45%
    TopMetal1    21.15%    19.65%         23.50%          42.66%    40.13%         43.56%
    ===========  ========  =============  ==============  ========  =============  ==============
 
 Every minimum and maximum is met after fill. The closest figures on the
-filled layers are Metal3's block density, 5.26 points over the 35% of
-M3.j, and Metal3's least window, 5.69 points over the 25% of M3Fil.h, and
+filled layers are Metal3's block density, 5.21 points over the 35% of
+M3.j, and Metal3's least window, 5.68 points over the 25% of M3Fil.h, and
 the least windows still lie in the band along the west edge. The kit's
 density deck gives the same block densities to two decimals. The block
 draws no TopMetal2. TM2.c and TM2.d are global rules of the chip, whose
@@ -601,8 +612,9 @@ straps and fill on TopMetal2 cover the block.
 
 The kit's DRC (``run_drc.py`` with its main and density decks, without the
 extra rules, on 4 threads) runs on the filled GDS with ``make
-metal-fill-drc``, which took 46 minutes on run R8's filled GDS. Table
-14 lists every rule that it reports. None comes from the fill, and the
+metal-fill-drc``, which took 46 minutes on run R8's filled GDS and 43 on
+run R10's, with the same markers. Table 16 lists every rule that it
+reports. None comes from the fill, and the
 fill rules of the main deck (MFil.c, MFil.a2, TM1Fil.c, TM1Fil.a1) and its
 off-grid and angle rules give no marker. The target fails on any rule
 outside the table. The extra rules, which hold the fill's least width and
@@ -610,7 +622,7 @@ its spacing (MFil.a1, MFil.b, TM1Fil.a, TM1Fil.b), were not run at this
 size, so ``make metal-fill`` holds every fill shape to its least side, to
 the space between fill shapes and to its square, and stops otherwise.
 
-.. table:: Table 16. Rules that the kit's DRC reports on the filled GDS, run R8
+.. table:: Table 16. Rules that the kit's DRC reports on the filled GDS, runs R8 and R10
 
    =======================  =======  ====================================================================  ==============
    Rule                     Markers  Cause                                                                 Owner
@@ -631,21 +643,21 @@ once without fill and once with every fill shape drawn as a wire of one
 grounded net. It then times each mode from its own constraint files at the
 slow corner (setup and hold) and at the fast corner (hold), on the 200
 worst endpoints of each kind. Table 17 gives the worst slack of each mode
-on run R8's database and fill, and the largest loss at any of the listed
+on run R10's database and fill, and the largest loss at any of the listed
 endpoints.
 
-.. table:: Table 17. Worst slack without and with fill, run R8 (``make metal-fill-timing``)
+.. table:: Table 17. Worst slack without and with fill, run R10 (``make metal-fill-timing``)
 
    =========  ===============  =========  ==========  ==========  =============
    Mode       Check            Unfilled   Filled      Change      Largest loss
    =========  ===============  =========  ==========  ==========  =============
-   ``func``   setup, slow      0.231 ns   0.168 ns    -0.063 ns   0.233 ns
+   ``func``   setup, slow      0.231 ns   0.168 ns    -0.063 ns   0.246 ns
    ``func``   hold, slow       0.181 ns   0.187 ns    +0.006 ns   0.006 ns
    ``func``   hold, fast       0.050 ns   0.047 ns    -0.003 ns   0.006 ns
    ``shift``  setup, slow      0.336 ns   0.291 ns    -0.045 ns   0.268 ns
    ``shift``  hold, slow       0.181 ns   0.187 ns    +0.006 ns   0.006 ns
    ``shift``  hold, fast       0.050 ns   0.050 ns    +0.001 ns   0.001 ns
-   ``bist``   setup, slow      0.339 ns   0.285 ns    -0.054 ns   0.233 ns
+   ``bist``   setup, slow      0.339 ns   0.285 ns    -0.054 ns   0.246 ns
    ``bist``   hold, slow       0.206 ns   0.206 ns    0.000 ns    0.007 ns
    ``bist``   hold, fast       0.053 ns   0.047 ns    -0.006 ns   0.006 ns
    =========  ===============  =========  ==========  ==========  =============
@@ -655,8 +667,13 @@ capacitance than a grounded shape at the same place. The worst setup path
 keeps its endpoint in ``func`` and ``shift``. Among the endpoints under
 1 ns of setup slack the largest loss is 0.144 ns in ``func``, 0.045 ns in
 ``shift`` and 0.229 ns in ``bist``, the last on an unguarded path that had
-more than 0.6 ns. The largest losses of the table fall on the reset
-recovery paths of one divider, which keep more than 3.9 ns. Hold stays
+more than 0.6 ns. The largest losses of the table fall on a read data
+register of the register file (``s_axil_rdata[18]``, 4.17 ns of slack
+without fill) in ``func`` and ``bist``, and on the reset recovery of a
+divider stage (18.8 ns) in ``shift``. On release 1.1's layout (run R8)
+every worst slack and change of the table was the same, and the largest
+loss in ``func`` and ``bist`` was 0.233 ns, on a divider's reset recovery.
+Hold stays
 positive in every mode. At the fast corner it falls to
 0.047 ns in ``func`` and ``bist``, under the flow's repair margin of
 0.05 ns, on the MBIST enable of one macro. The estimate leaves out the
@@ -686,12 +703,33 @@ metal-fill-timing`` and ``make metal-fill-drc``.
 
 Release 1.2 changes release 1.1's layout in Metal1 to Metal5 and Via1 to
 Via4 alone. Table 18 lists the GDS layers that differ from release 1.1's
-and the area of each difference, from ``make mask-diff`` on trial M3
-(Trials M1 to M3 record), and these are the masks to make again. Every
-other layer, the 231,390 placed cells among them, is release 1.1's, and
-TopVia1, TopMetal1 and TopMetal2 are unchanged.
+and the area of each difference, from ``make mask-diff`` on release 1.2's
+release run (run R10), which compares the rebuilt release 1.1 GDS with
+release 1.2's on 34 layers; trial M3 gave the same list and areas (Trials
+M1 to M3 record). These are the masks to make again. Every other layer,
+the 231,390 placed cells among them, is release 1.1's, and TopVia1,
+TopMetal1 and TopMetal2 are unchanged.
 
-.. table:: Table 18. Masks that change in release 1.2, trial M3
+The list holds for the routed layout, which the sign-off command judges.
+The block's own fill (section 14) is new in release 1.2: release 1.1 was
+handed over without it, and the chip filled over the block. With the
+block's fill, the Metal1 to Metal4 masks, which change anyway, take the
+block's fill in place of the chip's, and so does TopMetal1, which the
+routed layout leaves as it was. A chip that keeps its release 1.1
+TopMetal1 mask deletes the TopMetal1 shapes (126/22) and the TopMetal1
+nofill marker (126/23) of the cell ``meadowfoam_fill`` and keeps its own
+TopMetal1 fill over the block, which the kit's fill script gives at 26.61%
+(Table 13, over the 25% of TM1.c). The fill of release 1.1's rebuilt GDS
+by the same settings, compared with release 1.2's by ``scripts/mask_diff.py``
+on run R10, differs on the filler datatype of Metal1 to Metal4 near the
+changed wires (223 to 3,495 um2 a layer) and on TopMetal1 in two shapes
+(44.8 um2, at x 105 to 109 um and y 2,089 to 2,177 um) over changed Metal5
+wires of nets that the fill guards in every mode; every other layer is
+equal. A later metal revision filled by
+``make metal-fill`` therefore changes its TopMetal1 fill too, unless the
+chip keeps its own TopMetal1 fill as above.
+
+.. table:: Table 18. Masks that change in release 1.2, run R10
 
    ==========  ===============  =================  ==========
    GDS layer   Name             Difference (um2)   Polygons

@@ -632,6 +632,26 @@ parasitics.
      - 0 router violations, 0 antenna nets; ``frozen`` passes
      - 57%
      - Trials M1 to M3
+   * - R9
+     - ``a746c0d``
+     - ``make signoff`` once from a clean clone with an empty build folder, first release run of release 1.2; its recorded sign-off run killed for memory beside a ``--release`` run
+     - +0.231
+     - 0
+     - +0.0496
+     - 0
+     - ``--release`` clean; base and metal databases as run R7's and trial M3's
+     - 57%
+     - Run R10, section 1
+   * - R10
+     - ``cba0cb3``
+     - ``make signoff`` once from a clean clone with an empty build folder on a new machine, the release run of release 1.2, then ``--release``
+     - +0.231
+     - 0
+     - +0.0496
+     - 0
+     - clean; 0 router violations, 0 antenna nets; base as run R7's, ``7_1_metal.odb`` as trial M3's
+     - 57%
+     - Run R10
 
 Own checks on the placed netlist are recorded in Own Checks on the Placed
 Netlist (runs C1 and C2): the reset X check and the netlist MBIST pass, the
@@ -788,3 +808,11 @@ verdicts.
      - before ``a746c0d``
      - no sign-off (``--only``); all seven pass
      - setup +0.231 ns func, +0.339 ns bist, +0.336 ns shift (``make metal-timing``)
+   * - every check, ``make signoff`` once from a clean clone with an empty build folder (run R9, first release run of release 1.2), with ``--release`` beside it
+     - ``a746c0d``
+     - recorded run killed for memory, no verdict; ``--release``: SIGNOFF PASS, 31 checks pass
+     - ``frozen``, ``equiv``, ``rtl``, DRC and LVS pass
+   * - every check, ``make signoff`` once from a clean clone with an empty build folder on a new machine (run R10, the release run of release 1.2), then ``--release`` on its build folder
+     - ``cba0cb3``
+     - SIGNOFF PASS, 30 checks pass; rebuilt, levels, faults and record not applicable; ``--release``: SIGNOFF PASS, 31 checks pass
+     - setup +0.231 / +0.339 / +0.336 ns func / bist / shift; hold +0.0496 ns fast; ``frozen`` 0 changes on release 1.1's base layers, ports, pins, pin order, outline and TopVia1 to TopMetal2; ``equiv`` and ``rtl`` on the changed RTL; DRC clean, LVS match; drop 9.08 mV (0.76%)

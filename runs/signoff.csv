@@ -11,8 +11,8 @@ meadowfoam,exceptions,14
 meadowfoam,hold_slack_ns,0.04956
 meadowfoam,max_delays_ns,8.695
 meadowfoam,period_ns,8.695
-meadowfoam,power_mw,179.889
-meadowfoam,setup_slack_ns,0.231011
-meadowfoam,synth_cells,53860
-meadowfoam,timed_endpoints,75402
-meadowfoam,wire_length_um,4.31532e+06
+meadowfoam,power_mw,179.909
+meadowfoam,setup_slack_ns,0.231062
+meadowfoam,synth_cells,53887
+meadowfoam,timed_endpoints,75414
+meadowfoam,wire_length_um,4.32189e+06

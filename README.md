@@ -9,16 +9,38 @@ and leave on a 96-bit AXI4-Stream at 115 MHz. The block is one flat macro in
 IHP SG13G2 with ten 512 x 64 single-port SRAMs as line buffers, an AXI4-Lite
 register file, March C- memory BIST, an IEEE 1149.1 TAP and full scan.
 
-![Routed layout](runs/release_1_1_r7/layout.png)
+![Routed layout](runs/release_1_2_r10/layout.png)
 
-The picture shows the routed layout of run R7, the release run of release
-1.1 at commit `6c372b0`: the SRAM column on the east edge in five facing
+The picture shows the routed layout of run R10, the release run of release
+1.2 at commit `cba0cb3`: the SRAM column on the east edge in five facing
 pairs, the channel cells between them, and the logic band to the west in
 data-flow order (gain merge at the top, white reconstruction, color
 reconstruction, and the register file, TAP and MBIST along the south
-edge).
+edge). Release 1.2 changes only the metal and vias of the few wires along
+the west edge that
+[the change picture](runs/release_1_2_r10/change.png) shows.
 
 ## Status
+
+Release 1.2 is commit `cba0cb3`, signed off on run R10, and its figures
+below come from that run. Its release run, R10, is `make signoff` once
+from a clean clone of that commit with an empty build folder, on the
+machine's 15 cores, which started with nothing of earlier runs at hand.
+It rebuilt release 1.1's base to run R7's SHA-256 prefixes up to
+`6_final.odb`, wrote trial M3's `7_1_metal.odb` (`343b5e2a79b5068e`) and
+the same database a second time, and gave `SIGNOFF PASS meadowfoam: 30
+passed; not applicable: rebuilt, levels, faults, record` with `frozen`,
+`equiv` and `rtl` passing. `signoff run signoff/meadowfoam.toml
+--release` on its build folder, once the recorded run had ended, gave
+`SIGNOFF PASS meadowfoam: 31 passed; not applicable: rebuilt, levels,
+faults`. Every own check passes but the listed scan shift with `tck` half
+a period late, as in release 1.1 (Run R10 record, in
+`runs/release_1_2_r10/record.rst`). The release 1.2 candidate `a746c0d`
+holds the same flow; the commits after it change documents only. Its
+first release run, R9, wrote the same databases, but its recorded
+sign-off run was killed for memory beside a second one, so it gave no
+verdict of its own. Table 1 gives release 1.2's figures beside releases
+1.0 and 1.1.
 
 Release 1.1 is commit `6c372b0`, signed off on run R7. Its release run,
 R7, is `make signoff` once from a clean clone of that commit with an empty
@@ -60,41 +82,41 @@ the last round.
 Table 1 compares the two release runs. Figures come from the sign-off
 command and the own checks of each run unless the row names another run.
 
-| Target | Specification | Release 1.0, run R5 | Release 1.1, run R7 |
-|---|---|---|---|
-| Throughput | 2 pixels a clock | 2.0 | 2.0 |
-| Latency beyond four line times | at most 40 clocks, same every frame | 31 clocks | 31 clocks |
-| Color reconstruction, window to RGB | at most 12 clocks | 11 clocks | 11 clocks |
-| Testbench runs on RTL | all pass | 14 of 14 | 14 of 14 (the locked testbench) |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 (same survivors) |
-| Line and branch coverage | 90% | 98.5%, 96.1% | 98.5%, 96.1% |
-| Clock gates in series | at most one (this release) | two, 1,846 registers | one, no register behind two |
-| Logic cells after synthesis | about 50,000 (ceiling 64,000) | 53,717 | 53,860 (+143, ABC's mapping of the untouched datapath) |
-| Spare cells | about 2% of the logic cells | none | 1,120 in 80 clusters, with 400 tie cells |
-| Placed cells, utilization | 53% at floorplan | 62,210, 56.3% | 64,309, 57.0% (spare and tie cells 1,520 and 0.48 points) |
-| Global route overflow, router violations | none | 0, 0 | 0, 0 |
-| DRC and LVS | no marker, no mismatch | clean, match | clean, match |
-| Setup, slow corner, `func` / `bist` / `shift` | not negative | +0.153 / +0.165 / +0.349 ns | +0.231 / +0.339 / +0.336 ns |
-| Hold, fast corner, `func` / `bist` / `shift` | not negative | +0.023 / +0.023 / +0.039 ns | +0.050 / +0.053 / +0.050 ns |
-| Hold, typical and slow corners, `func` | not negative | +0.070, +0.126 ns | +0.100, +0.181 ns |
-| Slew, capacitance, fanout | within the Liberty and SDC limits; 90% of slew and capacitance (this release) | met; closest 2.476 ns of 2.507 and 63.82 fF of 64 | met, and no pin over 90% of its limit in the flow's view after the last round: closest slew 0.526 ns of 0.595 at an SRAM input (margin 0.536), closest capacitance 56.8 fF of 64 at an SRAM output (margin 57.6) |
-| Clock-pin slew, typical corner | at most 150 ps | 83.6 ps | 99.4 ps |
-| `clk` insertion and skew, slow corner (own clock report) | 2.5 and 0.4 ns (aim) | 3.333 and 0.542 ns | 3.445 and 0.781 ns, **aim not met** (0.497 ns in run R6's tree without the later capture clocks) |
-| Clock tree power, typical corner, workload | falls (this release) | 27.73 mW | 26.37 mW |
-| Peak power, typical corner | (plan: 136 mW) | 195.06 mW workload, 143.35 mW MBIST | 194.22 mW workload, 141.88 mW MBIST |
-| Power on the sign-off basis | | 180.53 mW, clock 34.38 mW | 179.89 mW, clock 33.30 mW |
-| Static drop at 1.25 times peak, workload | 24 mV a rail | 10.24 mV VDD, 11.41 mV VSS | 10.40 mV VDD, 11.43 mV VSS |
-| Static drop at 1.25 times peak, MBIST | 24 mV a rail | 6.21, 6.96 mV | 6.09, 6.81 mV |
-| Static drop at the workload's power | locked limit 1.6% | 9.01 mV (0.75%) | 9.07 mV (0.76%) |
-| Highest current density, workload (VDD / VSS) | under 70% of the DC limit | Metal1 67.2% / 55.9% | Metal1 65.0% / 59.7% |
-| Clock pair window (`axil_aclk` lag / lead, worst corner) | at least 0.25 ns each way (this release) | 0.138 / 0.326 ns | 0.350 / 0.353 ns (fast corner; 0.649 / 1.081 ns slow, 0.572 / 0.608 ns typical) |
-| Current through one supply tap, 1.25 times peak | (integration notes, section 4) | 63.71 mA VDD, 66.19 mA VSS | 63.24 mA VDD, 65.97 mA VSS |
-| Metal density, routed GDS | kit's maximums | not measured | every maximum met; Metal5 54.03%, worst window 72.45%; Metal1 to Metal4 under their minimums even after the kit's fill |
-| Scan shift through eight chains | pass | pass | pass, spare flip-flops off the chains |
-| MBIST on the final netlist | pass on every macro | pass | pass |
-| Gate equivalence against release 1.0 | proved (this release) | | proved for all three units; a copy with the unit enable dropped fails |
-| CI (`make ci`, clean clone, empty HOME) | under 20 minutes | 442 s at `964d380`; 385 s at `5f46f53` on run R8's machine, idle | 423 s at `f9bd840` on run R8's machine, idle (641 s at `6c372b0` beside run R7's first stages, 480 s at `ed5e40b` beside run R8's) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed; `--release` SIGNOFF PASS, 30 passed |
+| Target | Specification | Release 1.0, run R5 | Release 1.1, run R7 | Release 1.2, run R10 |
+|---|---|---|---|---|
+| Throughput | 2 pixels a clock | 2.0 | 2.0 | 2.0 |
+| Latency beyond four line times | at most 40 clocks, same every frame | 31 clocks | 31 clocks | 31 clocks |
+| Color reconstruction, window to RGB | at most 12 clocks | 11 clocks | 11 clocks | 11 clocks |
+| Testbench runs on RTL | all pass | 14 of 14 | 14 of 14 (the locked testbench) | 15 of 15 (`in_stall` added) |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 (same survivors) | 28 of 30, 19 of 20 (same survivors) |
+| Line and branch coverage | 90% | 98.5%, 96.1% | 98.5%, 96.1% | 98.5%, 96.1% |
+| Clock gates in series | at most one (this release) | two, 1,846 registers | one, no register behind two | one (release 1.1's layout) |
+| Logic cells after synthesis | about 50,000 (ceiling 64,000) | 53,717 | 53,860 (+143, ABC's mapping of the untouched datapath) | release 1.1's 53,860 in the layout; 53,887 for the changed RTL alone (`make rtl-synth`, the reference of `equiv`) |
+| Spare cells | about 2% of the logic cells | none | 1,120 in 80 clusters, with 400 tie cells | 36 of the 1,120 used, in 13 of the 80 clusters |
+| Placed cells, utilization | 53% at floorplan | 62,210, 56.3% | 64,309, 57.0% (spare and tie cells 1,520 and 0.48 points) | release 1.1's: no cell added, removed, moved or resized |
+| Global route overflow, router violations | none | 0, 0 | 0, 0 | 0, 0 (69 changed nets) |
+| DRC and LVS | no marker, no mismatch | clean, match | clean, match | clean, match |
+| Setup, slow corner, `func` / `bist` / `shift` | not negative | +0.153 / +0.165 / +0.349 ns | +0.231 / +0.339 / +0.336 ns | +0.231 / +0.339 / +0.336 ns, the same paths |
+| Hold, fast corner, `func` / `bist` / `shift` | not negative | +0.023 / +0.023 / +0.039 ns | +0.050 / +0.053 / +0.050 ns | +0.050 / +0.053 / +0.050 ns, the same paths; through the change +0.088 / +0.077 ns |
+| Hold, typical and slow corners, `func` | not negative | +0.070, +0.126 ns | +0.100, +0.181 ns | +0.100, +0.181 ns |
+| Slew, capacitance, fanout | within the Liberty and SDC limits; 90% of slew and capacitance (this release) | met; closest 2.476 ns of 2.507 and 63.82 fF of 64 | met, and no pin over 90% of its limit in the flow's view after the last round: closest slew 0.526 ns of 0.595 at an SRAM input (margin 0.536), closest capacitance 56.8 fF of 64 at an SRAM output (margin 57.6) | met, and the same closest pins (0.526 ns of 0.595, 56.8 fF of 64) |
+| Clock-pin slew, typical corner | at most 150 ps | 83.6 ps | 99.4 ps | 99.4 ps |
+| `clk` insertion and skew, slow corner (own clock report) | 2.5 and 0.4 ns (aim) | 3.333 and 0.542 ns | 3.445 and 0.781 ns, **aim not met** (0.497 ns in run R6's tree without the later capture clocks) | 3.445 and 0.781 ns, **aim not met** |
+| Clock tree power, typical corner, workload | falls (this release) | 27.73 mW | 26.37 mW | 26.37 mW |
+| Peak power, typical corner | (plan: 136 mW) | 195.06 mW workload, 143.35 mW MBIST | 194.22 mW workload, 141.88 mW MBIST | 194.23 mW workload, 141.89 mW MBIST |
+| Power on the sign-off basis | | 180.53 mW, clock 34.38 mW | 179.89 mW, clock 33.30 mW | 179.91 mW, clock 33.30 mW |
+| Static drop at 1.25 times peak, workload | 24 mV a rail | 10.24 mV VDD, 11.41 mV VSS | 10.40 mV VDD, 11.43 mV VSS | 10.40 mV VDD, 11.43 mV VSS |
+| Static drop at 1.25 times peak, MBIST | 24 mV a rail | 6.21, 6.96 mV | 6.09, 6.81 mV | 6.09, 6.82 mV |
+| Static drop at the workload's power | locked limit 1.6% | 9.01 mV (0.75%) | 9.07 mV (0.76%) | 9.08 mV (0.76%) |
+| Highest current density, workload (VDD / VSS) | under 70% of the DC limit | Metal1 67.2% / 55.9% | Metal1 65.0% / 59.7% | Metal1 65.0% / 59.8% |
+| Clock pair window (`axil_aclk` lag / lead, worst corner) | at least 0.25 ns each way (this release) | 0.138 / 0.326 ns | 0.350 / 0.353 ns (fast corner; 0.649 / 1.081 ns slow, 0.572 / 0.608 ns typical) | 0.352 / 0.353 ns (fast corner; 0.640 / 1.081 ns slow, 0.575 / 0.608 ns typical) |
+| Current through one supply tap, 1.25 times peak | (integration notes, section 4) | 63.71 mA VDD, 66.19 mA VSS | 63.24 mA VDD, 65.97 mA VSS | 63.24 mA VDD, 65.98 mA VSS |
+| Metal density, routed GDS | kit's maximums | not measured | every maximum met; Metal5 54.03%, worst window 72.45%; Metal1 to Metal4 under their minimums even after the kit's fill | as release 1.1's within 0.04 points; with the block's own fill every minimum and maximum met (closest Metal3, 40.21% block, 30.68% least window) |
+| Scan shift through eight chains | pass | pass | pass, spare flip-flops off the chains | pass; the two flip-flops of the change off the chains |
+| MBIST on the final netlist | pass on every macro | pass | pass | pass; register tests on the final netlist pass |
+| Gate equivalence against release 1.0 | proved (this release) | | proved for all three units; a copy with the unit enable dropped fails | proved, as release 1.1 |
+| CI (`make ci`, clean clone, empty HOME) | under 20 minutes | 442 s at `964d380`; 385 s at `5f46f53` on run R8's machine, idle | 423 s at `f9bd840` on run R8's machine, idle (641 s at `6c372b0` beside run R7's first stages, 480 s at `ed5e40b` beside run R8's) | 705 s at `a746c0d` beside run R9's first stages; 577 s at `cba0cb3` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed; `--release` SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed (`frozen` on release 1.1's base); `--release` SIGNOFF PASS, 31 passed |
 
 Figures that got worse in release 1.1, with their cause:
 
@@ -125,6 +147,18 @@ Figures that got worse in release 1.1, with their cause:
   the flow, whose steps to placement, the spare cell stage now among them,
   took 352 s against 311 s. Beside the release runs' first stages CI took
   641 s at `6c372b0` (run R7) and 480 s at `ed5e40b` (run R8).
+
+Figures that moved in release 1.2, with their cause (Run R10 record,
+section 3): the wire length grows by 6,571 um and the timed endpoints by
+12 with the changed nets and the two flip-flops of the change; peak power
+rises by 0.01 mW at the workload and MBIST peaks and by 0.02 mW on the
+sign-off basis, the changed nets' switching; the MBIST drop on `VSS` and
+the drop at the workload's power rise by 0.01 mV, the densest `VSS`
+Metal1 segment from 59.7% to 59.8% of its limit and the largest `VSS` tap
+current by 0.01 mA. The slow corner's clock pair lag falls by 9 ps on the
+path into `u_stream_in/input_data[31]`, whose `tvalid` input now carries
+the stall term's wire, and the fast corner's rises by 2 ps. Slack is
+release 1.1's on the same paths in every mode and corner.
 
 ## Release 1.2
 
@@ -162,6 +196,26 @@ top layers stay release 1.1's.
   between them and the register file, and the flag's read path up to the
   D input of `s_axil_rdata[4]`. The chains keep their length, and the
   own scan checks pass unchanged.
+- The masks that change (`make mask-diff` on run R10, rebuilt release
+  1.1 GDS against release 1.2's, 34 layers compared): Metal1 0.19, Via1
+  3.20, Metal2 372.35, Via2 12.67, Metal3 667.86, Via3 3.43, Metal4
+  787.14, Via4 0.79 and Metal5 36.93 um2 of difference, and no other
+  layer; all 231,390 placed cells are in place (integration notes,
+  section 15).
+- Spare cells used: 36 in 13 clusters (two flip-flops, gates and two
+  repeater chains of buffers); what is left in each used cluster is in
+  the integration notes, section 12, Tables 11 and 12.
+- The block ships with its own metal fill, drawn on release 1.2's GDS by
+  `make metal-fill` and meeting every density minimum and maximum of the
+  kit over the block and in every 800 um window on run R10 (integration
+  notes, section 14).
+
+To rebuild release 1.2, clone the repository, `git checkout cba0cb3`,
+make `build/` empty and run `make signoff`, then `signoff run
+signoff/meadowfoam.toml --release`; then `make metal-fill
+check-metal-fill` for the filled GDS. The base databases must match
+`flow/base/release_1_1.sha256`, which the flow checks before the change,
+and `build/flow/7_1_metal.odb` should begin `343b5e2a79b5068e`.
 
 ## Release 1.0
 
@@ -234,6 +288,15 @@ the time of writing: compare a rebuild's GDS by `make gds-digest`, which
 leaves the dates out and gives `c7a75935d6a7fd13` for run R8's GDS. Run
 R7's GDS was not kept, so its digest was not taken.
 
+Run R10, release 1.2's release run, rebuilt release 1.1's base from a
+clean clone of `cba0cb3` on a third machine of the same kind, which also
+started with nothing of earlier runs at hand: every base database from the
+power grid to `6_final.odb` equals run R7's, and the rebuilt release 1.1
+GDS has run R8's digest, `c7a75935d6a7fd13`. Its metal stage wrote trial
+M3's and run R9's `7_1_metal.odb` (`343b5e2a79b5068e`), and its own check
+`metal-repeat` wrote the same database a second time from the same base.
+Release 1.2's GDS digest is `9a9062d2a9b1a143` (Run R10 record, section 2).
+
 What does not repeat, or was not tried: the detailed placement stage still
 calls the tool's mirroring step once, whose order follows memory
 addresses, and carries the hazard that release 1.0's tree stage had; it
@@ -289,7 +352,8 @@ SIGNOFF PASS from `signoff run signoff/meadowfoam.toml` counts as signed off.
 | `make metal-fill-timing`, `make metal-fill-drc` | the worst paths of each mode without and with the fill drawn as a grounded net, and the kit's DRC on the filled GDS (about 50 minutes), which fails on any rule outside the three listed; `metal-fill-drc-fault` judges a log with a fill spacing error and must fail |
 | `make touch`, `make touch2` | design rules and hold once more on the second round's routed and extracted database, with the same moves and margins (a logic driver over 90% of the capacitance limit gets its far side's loads behind a buffer halfway to them), and a second time on the first pass's routed database; nothing is rerouted when nothing is over a margin |
 | `make views` | hand-off views in `build/views/`: netlists, LEF abstract, SPEF, Liberty and the SDC of each mode at the slow, typical and fast corners, each corner in a session of its own |
-| `make signoff` | everything above from a clean checkout, `signoff run` and, beside it, the own scripts in five groups (the base hashes, the metal stage's repeat, the mask comparison, the register tests on the netlist, the gate proof, clock pair window, tap currents and metal density among them), with a verdict for each; outside CI, 2 hours 40 minutes to the GDS and 3 hours 13 minutes in all on 15 cores (run R7) |
+| `make signoff` | everything above but the fill targets and `make adjust-rc-report`, from a clean checkout, `signoff run` and, beside it, the own scripts in five groups (the base hashes, the metal stage's repeat, the mask comparison, the register tests on the netlist, the gate proof, clock pair window, tap currents and metal density among them), with a verdict for each; outside CI, 2 hours 19 minutes to the GDS and 2 hours 57 minutes in all on 15 cores (run R10; run R7 took 2 hours 40 minutes and 3 hours 13 minutes) |
+| `make adjust-rc-report` | a report, not a check: `flow/scripts/extract.tcl` itself on `RC_ODB` (default `build/flow/6_final.odb`) against a nominal extraction of the same database, net by net, with the capacitance ratio of its slow and fast files (under a minute on run R10's database); its `-fault` variant gives it a file without nets, which must stop it |
 | `make image`, `make congestion`, `make layout-image` | placement picture, congestion map and layout picture |
 | `make gds-digest` | SHA-256 of the final GDS with the writer's dates set to zero (`scripts/gds_digest.py`), to compare a rebuild's GDS with a release run's; it refuses a stream that is cut off or has no end record |
 | `make check-floorplan` | floorplan and scan targets on the placed database, and every register within 150 um of a fixed spare cluster |
@@ -328,37 +392,41 @@ when the content of its inputs changes.
 - Sign-off hold at the fast corner is +0.0496 ns in `func` and `shift`,
   0.4 ps under the repair margin of +0.05 ns; the flow's view of the same
   database reads +0.051 ns.
-- Every stage repeated from a clean clone on two machines of one kind
-  (runs R7 and R8, section Repeatability). The detailed placement stage
+- Every stage repeated from a clean clone on three machines of one kind
+  (runs R7, R8 and R10, section Repeatability). The detailed placement stage
   still calls the tool's mirroring step and carries the hazard that the
   tree stage had; a machine of another kind was not tried.
-- Release 1.2 (commit `a746c0d`) is not signed off yet. Its release run,
-  R9, is `make signoff` from a clean clone of that commit with an empty
-  build folder. It rebuilt release 1.1's base to run R7's four hashes up to
-  `6_final.odb` and wrote trial M3's `7_1_metal.odb` byte for byte
-  (`343b5e2a79b5068e`). `signoff run signoff/meadowfoam.toml --release` on
-  its build folder, started beside the script's own sign-off run, gave
-  `SIGNOFF PASS meadowfoam: 31 passed; not applicable: rebuilt, levels,
-  faults`, with `frozen`, `equiv`, `rtl`, DRC and LVS passing. The
-  script's own `signoff run --record` was killed by the kernel's
-  out-of-memory killer (9.3 GB resident) while both ran side by side, so
-  run R9 wrote no recorded figures and its `make signoff` has no verdict.
-  Its own checks of the metal, density and antenna groups all pass (the
-  base hashes, the metal stage run again to the same database, the mask
-  comparison, the register tests on the netlist, each with its bad input).
-  A release run that completes, one sign-off run at a time, is still to
-  be made.
 - The metal stage reroutes its changed nets, and the detailed router also
   moved short Metal2 and Metal3 pieces of three neighbouring nets beside
   the used clusters (trial M3). Marking the other nets do-not-touch did
   not stop it.
-- The block's own fill meets every density rule on run R8's GDS, release
-  1.1's layout (integration notes, section 14). Release 1.2's own fill has
-  not been drawn. Grounded fill, an upper bound, takes hold at the fast
-  corner to +0.047 ns in `func` and `bist`, under the repair margin of
-  +0.05 ns, and the kit's DRC on the filled GDS reports Activ under its
-  global minimum (AFil.g, 32.84% against 35%), a base-layer figure that a
-  metal revision cannot change.
+- The block's own fill meets every density rule on release 1.2's GDS (run
+  R10, integration notes, section 14). Grounded fill, an upper bound, takes
+  hold at the fast corner to +0.047 ns in `func` and `bist`, under the
+  repair margin of +0.05 ns, and the kit's DRC on the filled GDS reports
+  Activ under its global minimum (AFil.g, 32.84% against 35%), a
+  base-layer figure that a metal revision cannot change. The kit's extra
+  DRC rules, which hold the fill's least width and spacing, were not run at
+  this size.
+- The block's own fill is new in release 1.2, so with it the chip's
+  TopMetal1 fill over the block gives way to the block's, although the
+  routed layout leaves TopMetal1 as it was. A chip that keeps its release
+  1.1 TopMetal1 mask deletes the fill cell's TopMetal1 shapes and keeps its
+  own fill there (integration notes, section 15). The fill does not keep a
+  base's TopMetal1 fill: drawn on release 1.1's rebuilt GDS and on release
+  1.2's by the same settings, it differs on TopMetal1 in two shapes
+  (44.8 um2) over changed Metal5 wires, so a later metal revision filled
+  by `make metal-fill` changes its TopMetal1 fill too.
+- `flow/scripts/extract.tcl` gives the repair rounds of stages `5_3_eco`
+  to `5_8_touch` fast-corner parasitics with 0.786 times the nominal
+  capacitance, not the 0.88 it means: its second `adjust_rc` call takes
+  0.88 / 1.12, and each call scales the extracted values, not the last
+  adjusted ones (`make adjust-rc-report` on run R10's `6_final.odb`, Run
+  R10 record, section 6). Releases 1.0 and 1.1 repaired hold on that view;
+  the sign-off command extracts on its own. The script is an input of
+  release 1.1's base, which release 1.2 keeps, so it is corrected only in
+  the next all-layer release. How much the repair's choices moved was not
+  measured.
 - In `shift`, the path from `scan_enable` to the TAP's falling-edge `tdo`
   flip-flop reads -0.710 ns with `scan_enable` free, on half a `tck`
   period, and no mode times it. Whether `scan_enable` may change that close
