@@ -8,6 +8,7 @@ module mbist_ctrl
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              tap_rst_n,
 
   input  logic              start,
   input  logic              tap_request,
@@ -62,10 +63,19 @@ module mbist_ctrl
   assign tap_start = tap_request & ~tap_acknowledge;
   assign run_start = (phase == IDLE) & (start | tap_start);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The acknowledge is the clk side's memory of the request that it has
+  // served. The TAP drops its request only on a tck edge, and tck may stop
+  // whenever the TAP is idle, so the request can still stand when rst_n is
+  // asserted and released. The acknowledge is therefore reset by the TAP's
+  // own reset and holds its value while the core reset is asserted: a
+  // request that was served stays served, and one raised during the core
+  // reset is served once the reset is released. At the release of tap_rst_n
+  // the request is low and the acknowledge is low, so the release changes no
+  // flip-flop.
+  always_ff @(posedge clk or negedge tap_rst_n) begin
+    if (!tap_rst_n) begin
       tap_acknowledge <= 1'b0;
-    end else begin
+    end else if (rst_n) begin
       tap_acknowledge <= tap_request;
     end
   end

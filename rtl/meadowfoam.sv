@@ -348,9 +348,12 @@ module meadowfoam
   // Memory BIST
   // ---------------------------------------------------------------------------
 
+  // The request synchronizer and the acknowledge are reset by trst_n, like
+  // the TAP that raises the request, so that rst_n alone leaves the
+  // handshake as it stands (interface, section 5).
   sync_2ff u_tap_request_sync (
     .clk   (clk),
-    .rst_n (core_rst_n),
+    .rst_n (trst_n),
     .d     (tap_request),
     .q     (tap_request_synced)
   );
@@ -358,6 +361,7 @@ module meadowfoam
   mbist_ctrl u_mbist_ctrl (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .tap_rst_n       (trst_n),
     .start           (mbist_start),
     .tap_request     (tap_request_synced),
     .tap_acknowledge (tap_acknowledge),
