@@ -88,12 +88,12 @@ reason = "core reset, asserted at once and released through two clk flip-flops"
 scheme = "reset"
 from   = ["axil_aresetn"]
 to     = ["u_axil_reset_sync.stages"]
-reason = "register file reset, asserted at once and released through two flip-flops on the clk tree"
+reason = "register file reset, asserted at once and released through two axil_aclk flip-flops"
 
 [[crossing]]
 scheme = "other"
 from   = ["trst_n"]
-reason = "IEEE 1149.1 test reset: every tck flip-flop is reset directly by trst_n, which the host asserts and releases with tck static, so the TAP leaves reset with its first tck edge"
+reason = "IEEE 1149.1 test reset, not synchronized: it clears every tck flip-flop and, on clk, the MBIST request synchronizer and acknowledge directly. The integration notes require its release with tck stopped, so the first tck edge after it counts, and the clk flip-flops that it clears hold 0 at their inputs when it is released"
 
 [[crossing]]
 scheme = "synchroniser"
