@@ -277,7 +277,9 @@ readout and the ISP, and what they see.
    Line length and frame height                    16 to 1,920 pixels, even, and 4 to 1,280 lines, as programmed
    Line starts within a frame                      at most two clocks later than the frame's longest line period
    No vertical blanking                            no backpressure on the readout
-   Blanking of four line times or more             no backpressure on the readout
+   Blanking of four line times or more             no backpressure on the readout with a line period at least two clocks
+                                                   longer than a line's beats, which the sensor's timing meets (with a
+                                                   shorter period a start of frame can meet the fourth flush line)
    Blanking of under four line times               a start of frame that meets a flush line waits for its last beat,
                                                    at most one line length in beats (960 clocks at 1,920 pixels)
    New line length or frame height                 ``s_axis_tready`` low at the next start of frame until four flush

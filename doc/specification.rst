@@ -309,22 +309,35 @@ the windows replicate that frame's bottom edge. Back-to-back lines and frames
 with no blanking therefore stream at two pixels a clock.
 
 When no further line arrives, the last four lines are pushed out by flush
-lines. The input stage measures the longest line period of the frame (from
-one accepted first beat of a line to the next). When the last line of a frame
-has started and no start of frame has been accepted for that period plus two
-clocks, the input stage starts a flush line. A flush line issues one beat a
-clock for the frame's line length and then waits for the rest of the period.
-Up to four flush lines follow each other at the measured period. A start of
-frame that arrives while a flush line issues its beats waits until that flush
-line's last beat (``s_axis_tready`` low), and one that arrives between flush
-lines is accepted at once. A readout whose line starts lie at most two clocks
-later than the longest period of the frame therefore sees no backpressure,
-whether it has no vertical blanking or at least four line times of it.
-Flush lines produce no output.
+lines. The input stage measures the longest line period ``P`` of the frame,
+from one accepted first beat of a line to the next. The line timer counts
+only clocks on which the pipeline advances, so clocks stalled by
+``m_axis_tready`` count neither in a period nor toward a flush line. When the
+last line of a frame has started and no start of frame has been accepted for
+``P`` plus two clocks, the input stage starts a flush line. Its first beat is
+issued on clock ``L + P + 2``, ``L`` being the clock that took the last
+line's first beat, or on the clock after the last line's last beat if that is
+later, unless a start of frame is accepted on that clock. A flush line issues
+one beat a clock for the frame's line length ``B`` in beats and then waits for
+the rest of the period. Up to four flush lines follow each other at the
+period ``P``, so when the first starts on clock ``L + P + 2`` the fourth
+issues its beats on clocks ``L + 4P + 2`` to ``L + 4P + B + 1``.
+``s_axis_tready`` is low for every beat of a flush line after the first. A
+start of frame that arrives then waits until the flush line's last beat, and
+one that arrives between flush lines is accepted at once. Flush lines produce
+no output.
+
+A readout whose line starts lie at most two clocks later than ``P`` therefore
+sees no backpressure when it has no vertical blanking, or at least four line
+times of it, with a line period at least two clocks longer than a line's
+beats. With a shorter period a start of frame at ``L + 5P`` meets the fourth
+flush line. For example, with 16-pixel lines at a period of 8 clocks and a
+frame height of 4, a start of frame 40 clocks after the last line's start
+waits 2 clocks and sets ``IN_STALL``. The sensor's own timing, about 1,497
+clocks a line for 960 beats, meets the condition.
 
 The line timer is 16 bits wide, so the longest line period that the block
-supports is 65,533 clocks (570 us at 115 MHz, against about 1,500 clocks for
-the sensor's line time). With a longer period the first flush line starts as
+supports is 65,533 clocks (570 us at 115 MHz). With a longer period the first flush line starts as
 soon as the last line ends, and a frame that arrives during it waits. The
 output is still correct. The testbench's ``long_line`` test shows this case
 at 65,534 clocks and is kept outside the bench runs.
