@@ -202,18 +202,23 @@ outcome of each malformed case. The flags are the error bits of ``STATUS``.
         - ``SOF_EARLY``
       * - no ``tuser`` where a frame must start
         - beat accepted and dropped
-        - ``SOF_MISSING``
+        - ``SOF_MISSING`` alone, whatever the beat's ``tlast``
 
 A frame must start after reset, after MBIST, and after the last line of a
 frame. The stream therefore falls back into step at the next ``tuser`` that
 arrives where a frame may start.
 
 ``s_axis_tready`` is low while ``rst_n`` holds the core in reset, while MBIST
-runs, while the pipeline is stalled (section 1.3), while a start of frame
-waits for a flush line to finish its beats, and while a start of frame with a
-new line length or frame height waits for four flush lines of the old
-geometry. It is high otherwise. A beat offered while ``s_axis_tready`` is low
-sets the ``IN_STALL`` flag of ``STATUS`` (section 2).
+runs, while the pipeline is stalled (section 1.3), while a flush line issues
+its beats after the first, and while a start of frame with a new line length
+or frame height waits for four flush lines of the old geometry. It is high
+otherwise. A beat offered while ``s_axis_tready`` is low sets the
+``IN_STALL`` flag of ``STATUS`` (section 2). A flush line lowers
+``s_axis_tready`` whether or not a start of frame is offered, so a beat
+without ``tuser`` where a frame must start also waits, sets ``IN_STALL``, and
+is dropped with ``SOF_MISSING`` when taken. The specification (section 4.3)
+gives the clocks on which flush lines run. A start of frame after a reset of
+``rst_n`` or an MBIST run never waits for flush lines.
 
 1.3 Pixel output
 ----------------
@@ -503,7 +508,9 @@ resource.
         - frame dropped, as in section 3; the next frame after the run is whole
       * - MBIST started while ``m_axis_tready`` is held low
         - run completes; beats in the output buffer wait for ``m_axis_tready``
-      * - start of frame while a flush line issues its beats
+      * - start of frame on the clock on which a flush line would issue its first beat
+        - frame accepted, and that flush line does not start
+      * - start of frame while a flush line issues its beats after the first
         - waits for the flush line's last beat
       * - new line length or frame height at a start of frame
         - waits for four flush lines of the old geometry
