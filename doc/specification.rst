@@ -415,7 +415,8 @@ from the stage before it when the first row of the frame reaches it. A
 register written during a frame therefore applies from the next start of
 frame on, to whole frames only. A change of line length or frame height holds
 ``s_axis_tready`` low at the next start of frame until four flush lines of the
-old geometry have run.
+old geometry have run. A start of frame after a reset of ``rst_n`` or an MBIST
+run never waits for flush lines.
 
 5.4 Modes
 ---------
