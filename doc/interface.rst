@@ -386,11 +386,16 @@ and returns ``OKAY``. ``wstrb`` selects the bytes written.
 =============
 
 A run is started by writing 1 to ``MBIST_CONTROL.START`` or by the TAP's MBIST
-instruction (section 4). ``BUSY`` is 1 while the run lasts. When it ends,
-``DONE`` is 1, ``FAIL`` holds one bit a macro and ``PASS`` is 1 when ``FAIL``
-is all zero. ``DONE``, ``PASS`` and ``FAIL`` clear when the next run starts.
-A run on all ten macros takes 5,120 memory accesses and completes within
-5,200 ``clk`` cycles.
+instruction (section 4). A ``START`` written while ``rst_n`` is asserted is
+ignored. A request from the TAP starts one run, and a reset of ``rst_n``
+alone does not start it again (Table 7). ``BUSY`` is 1 while the run lasts.
+From the ``axil_aclk`` edge after the one that performs a ``START`` write,
+``MBIST_STATUS`` reads ``BUSY`` until the run ends, unless a run was already
+in progress. A read on the write's own edge returns the status before it, as
+for every register. When the run ends, ``DONE`` is 1, ``FAIL`` holds one bit
+a macro and ``PASS`` is 1 when ``FAIL`` is all zero. ``DONE``, ``PASS`` and
+``FAIL`` clear when the next run starts. A run on all ten macros takes 5,120
+memory accesses and completes within 5,200 ``clk`` cycles.
 
 When a run starts, every pixel held in the pipeline is discarded, except the
 beats in the output stage's buffer, which are still offered until transferred.
