@@ -472,19 +472,24 @@ behind it accepts a transfer.
         - Unchanged
       * - ``rst_n``
         - pipeline and pixels in it, framing, flush state, ``STATUS`` flags, MBIST sequencer with ``BUSY``, ``DONE``, ``PASS``, ``FAIL``; ``s_axis_tready`` and ``m_axis_tvalid`` fall at once
-        - registers, TAP; a TAP request still pending is served after release
+        - registers, TAP, and the ``clk`` side of the TAP's MBIST handshake (request synchronizer and acknowledge), so a TAP request that was already served starts no second run at the release, even with ``tck`` stopped, and one that is raised or still waiting while ``rst_n`` is asserted is served once after the release
       * - ``axil_aresetn``
-        - every register of Table 3 to its reset value; a transaction in progress is dropped without response; ready and valid fall at once
+        - the RW registers of Table 3 to their reset values; a transaction in progress is dropped without response; ready and valid fall at once
         - pipeline and frames already started (they keep their copied settings), ``STATUS`` flags, MBIST run
       * - ``trst_n``
-        - TAP controller to Test-Logic-Reset, instruction IDCODE, MBIST request, all without a ``tck`` edge
+        - TAP controller to Test-Logic-Reset, instruction IDCODE, MBIST request with its ``clk``-side synchronizer and acknowledge, all without a ``tck`` edge
         - pipeline, registers, an MBIST run in progress
 
 After ``rst_n`` is released, ``s_axis_tready`` rises within four ``clk``
 edges and the input stage waits for a start of frame. After
 ``axil_aresetn`` is released, the AXI4-Lite ready signals rise within four
-``axil_aclk`` edges. After ``trst_n`` is released, the first ``tck`` edge
-already counts, so TMS 0,1,1,0,0 reaches Shift-IR.
+``axil_aclk`` edges.
+
+``trst_n`` clears the TAP's flip-flops directly and has no synchronizer, so
+its release is timed against no ``tck`` edge. Release ``trst_n`` with ``tck``
+stopped; the first ``tck`` edge after it counts, so TMS 0,1,1,0,0 reaches
+Shift-IR. The ``clk`` flip-flops that ``trst_n`` also clears hold 0 at their
+inputs when it is released, so ``clk`` may run then.
 
 6 Concurrent requests
 =====================
