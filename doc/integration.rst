@@ -79,7 +79,9 @@ the paths between the two clocks inside the block, so the chip's timing with
 them does not check this bound: the chip's clock network must hold it.
 
 Only the MBIST handshake crosses between ``tck`` and ``clk``, through
-synchronizers, so ``tck`` may stop whenever the TAP is idle. MBIST runs on
+synchronizers, so ``tck`` may stop whenever the TAP is idle. Stopping ``tck``
+at any point after Update-DR is allowed too. A request left standing then is
+served once, and a reset of ``rst_n`` does not serve it again. MBIST runs on
 ``clk`` at 115 MHz. In scan shift all three clock ports take one tester
 clock (section 6).
 
@@ -87,11 +89,14 @@ clock (section 6).
 =====================
 
 The three resets are active low and are asserted asynchronously. ``rst_n``
-and ``axil_aresetn`` each pass a reset synchronizer, so their domains leave
-reset synchronously, and most registers of a domain take the reset on a
-clock edge. The clock of a domain must therefore run while its reset is
-asserted. ``trst_n`` resets the TAP directly, without a ``tck`` edge. Table 3
-gives the power-up order.
+passes a reset synchronizer on ``clk`` (``u_core_reset_sync``) and
+``axil_aresetn`` one on ``axil_aclk`` (``u_axil_reset_sync``), so each domain
+leaves reset synchronously on its own clock, and most registers of a domain
+take the reset on a clock edge. The clock of a domain must therefore run
+while its reset is asserted. ``trst_n`` resets the TAP directly, without a
+``tck`` edge, and with it the ``clk`` side of the MBIST request handshake
+(the request synchronizer and the acknowledge). Table 3 gives the power-up
+order.
 
 .. table:: Table 3. Power-up order
 
@@ -108,8 +113,15 @@ gives the power-up order.
 Steps 3 and 4 may be swapped. A frame takes its settings when its start of
 frame is accepted, and a frame started before the registers are programmed
 uses their reset values (1,920 x 1,280). ``trst_n`` is released only when the
-TAP is used and is otherwise held low. What each reset does alone is given in
-the interface document, section 5.
+TAP is used and is otherwise held low. It has no synchronizer, so its release
+is timed against no ``tck`` edge. Release ``trst_n`` with ``tck`` stopped; the
+first ``tck`` edge after it counts. ``clk`` may run at that release, because
+the ``clk`` flip-flops that ``trst_n`` clears hold 0 at their inputs then.
+``rst_n`` alone leaves the MBIST request handshake as it stands, so a TAP
+request that was served starts no second run when ``rst_n`` is released, even
+with ``tck`` stopped, and one raised while ``rst_n`` is asserted is served
+once after the release. What each reset does alone is given in the interface
+document, section 5.
 
 4 Supply taps
 =============
@@ -377,8 +389,10 @@ block drives it; both count from the mean clock arrival at the block's
 registers of that clock, so the block's insertion delay (section 10) lies
 inside them. The earliest arrival (hold) is 0 ns everywhere. Inputs are
 driven by an ``sg13g2_buf_4`` and every port sees 20 fF. The resets are
-asynchronous on assertion; their release is timed within one period of their
-own clock.
+asynchronous on assertion. Each is bounded by one core period (8.695 ns) from
+its port to the flip-flops that it clears, with no removal check. The release
+of ``rst_n`` and ``axil_aresetn`` is taken up by their synchronizers, and that
+of ``trst_n`` rests on ``tck`` being stopped (section 3).
 
 .. table:: Table 9. Port budgets
 
