@@ -396,19 +396,23 @@ of ``trst_n`` rests on ``tck`` being stopped (section 3).
 
 .. table:: Table 9. Port budgets
 
-   =====================================================================  ===============  ====================  ===========
+   =====================================================================  ===============  ====================  ===================
    Ports                                                                  Clock            ``func``, ``bist``    ``shift``
-   =====================================================================  ===============  ====================  ===========
+   =====================================================================  ===============  ====================  ===================
    ``s_axis_*`` inputs, ``s_axis_tready``                                 ``clk``          3.5 ns                16.0 ns
    ``m_axis_*`` outputs, ``m_axis_tready``                                ``clk``          3.9 ns                16.0 ns
    ``s_axil_*`` inputs and outputs                                        ``axil_aclk``    8.7 ns                16.0 ns
    ``tap_tms``, ``tap_tdi``, ``tap_tdo``                                  ``tck``          20.0 ns at the pin    16.0 ns
-   ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_enable``, ``scan_mode``    ``clk``          3.478 ns              16.0 ns
-   =====================================================================  ===============  ====================  ===========
+   ``scan_in[7:1]``, ``scan_out[7:0]``, ``scan_enable``, ``scan_mode``    ``clk``          3.478 ns              16.0 ns
+   ``scan_in[0]``                                                         ``tck``          20.0 ns               16.0 ns on ``clk``
+   =====================================================================  ===============  ====================  ===================
 
 The TAP's functional budget counts from the ``tck`` edge at the pin, so it
-includes the ``tck`` tree. In ``shift`` every port takes 40% of the 40 ns
-tester period, and the tester's own timing is in section 6.
+includes the ``tck`` tree. ``scan_in[0]`` reaches only the latch on ``tck``
+that heads chain 0 (section 6), so in ``func`` and ``bist`` it is timed
+against ``tck``, at 40% of its period. In ``shift`` every port takes 40% of
+the 40 ns tester period, ``scan_in[0]`` against ``clk`` like the other scan
+ports, and the tester's own timing is in section 6.
 
 12 Spare cells
 ==============
