@@ -956,11 +956,22 @@ The grid keeps its size, and section 8.5 gives the workload budget.
 ----------
 
 The static drop must stay within 2% of the 1.2 V supply, 24 mV a rail, at
-1.25 times peak power. The sign-off command judges the drop at the power of
-the maximum-texture workload itself. Static drop is proportional to current,
-so its limit there is 1.6% (2% / 1.25), which is the same bar. The IR and
-current-density maps are made at 1.25 times peak for both cases, with the
-five taps of each rail as the only sources.
+1.25 times peak power. The project's own checks hold the design to it.
+``make peak-power`` computes the power of both peak cases at the typical
+corner on the routed database, with the parasitics extracted from it
+(nominal extraction). ``make ir-check`` solves each rail for both cases at
+1.25 times that power, with the five taps of the rail as the only sources.
+The current density of every grid wire and via, the current through each tap
+(``make tap-currents``) and the IR and current-density maps come from the
+same solutions.
+
+The sign-off command judges the drop at its own power figure, from its own
+workload run on the final netlist with its own extraction, and not at the
+workload peak of the project's power check. It applies no factor of 1.25,
+so its limit at that power is 1.6% (2% / 1.25). On release 1.2 (run R10) its
+power figure is 179.91 mW and its drop 9.08 mV (0.76%). The project's power
+check gave 194.23 mW for the workload on the same database, with the wire
+parasitics estimated from the cell positions in that run.
 
 Every wire and via of the grid must carry under 70% of its DC limit at
 1.25 times peak. Table 17 gives the limits of the grid layers as the kit's
@@ -1091,11 +1102,14 @@ the Metal1 limit. Read as a current per square micron of cut, as LEF defines
 cut and 0.173 mA for a TopVia1 cut, and the currents above still pass.
 
 Table 20 gives the worst drop and the highest current density by layer that
-the project's IR check measured on the release run's routed block (run R5), at
-1.25 times each peak case, with the five taps a rail as the only sources
-and the technology LEF's resistances. The density is the share of the 70%
-bar's DC limit. Every wire and via meets the bar and the drop passes in
-both cases.
+the project's IR check measured on release 1.0's routed block (run R5), with
+the five taps a rail as the only sources and the technology LEF's
+resistances. They rest on 1.25 times that run's power check at the typical
+corner, 195.06 mW for the workload and 143.35 mW for MBIST, whose wire
+parasitics were estimated from the cell positions of the routed database
+rather than extracted. The
+density is the share of the 70% bar's DC limit. Every wire and via meets the
+bar and the drop passes in both cases.
 
 .. table:: Table 20. Drop and highest current density at 1.25 times peak, run R5
 
