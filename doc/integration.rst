@@ -131,16 +131,24 @@ The chip must connect every one of the ten taps to its TopMetal2 core straps,
 because the grid and its IR budget assume all five taps of a rail. Each tap
 pin is 20 x 20 um: ``VDD`` on the inner trunk (x = 1,767.12 to 1,787.12 um)
 and ``VSS`` on the outer one (x = 1,791.12 to 1,811.12 um), at the heights
-of Table 4 above the south edge of the die. Table 4 also gives the current
-through each tap at 1.25 times both peak cases, with the five taps of a rail
-as the only sources (``make tap-currents`` on the solutions of ``make
-ir-check``, run R7); at the peak itself each current is 1.25 times smaller.
-The solution gives each grid segment's current without its direction, so
-a tap's figure is the sum over the segments that cross its outline, an upper
-bound where current passes through: the ``VDD`` taps add up to 202.40 mA
-in the workload case and 147.88 mA with MBIST, the ``VSS`` taps to 210.91
-and 154.07 mA (run R5's ``VDD`` taps added up to 203.27 mA against a load
-of 203.16 mA).
+of Table 4 above the south edge of the die.
+
+Table 4 also gives the current through each tap at 1.25 times both peak
+cases, with the five taps of a rail as the only sources. ``make
+tap-currents`` reads it from the solutions of ``make ir-check``, which takes
+the power of ``make peak-power`` at the typical corner on the routed
+database with its extracted parasitics (specification, section 8.2). The
+figures of Table 4 are release 1.1's (run R7), at 1.25 times 194.22 mW for
+the workload and 141.88 mW for MBIST, from a power check that estimated the
+wire parasitics from the cell positions in that run. At the peak itself each
+current is 1.25 times smaller. The solution gives each grid segment's
+current without its direction, so a tap's figure is the sum over the
+segments that cross its outline, an upper bound where current passes
+through: the ``VDD`` taps add up to 202.40 mA in the workload case and
+147.88 mA with MBIST, the ``VSS`` taps to 210.91 and 154.07 mA (run R5's
+``VDD`` taps added up to 203.27 mA against a load of 203.16 mA). The sign-off
+command measures no tap current, and its drop rests on its own power figure
+and extraction.
 
 .. list-table:: Table 4. Supply taps and their current at 1.25 times peak, run R7
    :header-rows: 1
@@ -331,7 +339,10 @@ Table 7 lists them.
 
 Table 8 gives what the project's own checks measured on the release run
 of release 1.1 (run R7: ``make signoff`` once from a clean checkout of
-commit ``6c372b0`` with an empty build folder). The README gives the
+commit ``6c372b0`` with an empty build folder). Its power figures were
+computed at the typical corner on the routed database with the wire
+parasitics estimated from the cell positions, and its drop and current
+figures rest on 1.25 times them. The README gives the
 sign-off command's verdict on that run, release 1.0's figures (run R5)
 beside them, and what stays open.
 
