@@ -310,22 +310,21 @@ with no blanking therefore stream at two pixels a clock.
 
 When no further line arrives, the last four lines are pushed out by flush
 lines. The input stage measures the longest line period ``P`` of the frame,
-from one accepted first beat of a line to the next. The line timer counts
-only clocks on which the pipeline advances, so clocks stalled by
-``m_axis_tready`` count neither in a period nor toward a flush line. When the
-last line of a frame has started and no start of frame has been accepted for
-``P`` plus two clocks, the input stage starts a flush line. Its first beat is
-issued on clock ``L + P + 2``, ``L`` being the clock that took the last
-line's first beat, or on the clock after the last line's last beat if that is
-later, unless a start of frame is accepted on that clock. A flush line issues
-one beat a clock for the frame's line length ``B`` in beats and then waits for
-the rest of the period. Up to four flush lines follow each other at the
-period ``P``, so when the first starts on clock ``L + P + 2`` the fourth
-issues its beats on clocks ``L + 4P + 2`` to ``L + 4P + B + 1``.
-``s_axis_tready`` is low for every beat of a flush line after the first. A
-start of frame that arrives then waits until the flush line's last beat, and
-one that arrives between flush lines is accepted at once. Flush lines produce
-no output.
+from one accepted first beat of a line to the next. The line timer counts only
+clocks on which the pipeline advances, so clocks stalled by ``m_axis_tready``
+count neither in a period nor toward a flush line. When the last line of a
+frame has started and no start of frame has been accepted for ``P`` plus two
+clocks, the input stage starts a flush line. Its first beat is issued on clock
+``L + P + 2``, ``L`` being the clock that took the last line's first beat, or
+on the clock after the last line's last beat if that is later, unless a start
+of frame is accepted on that clock. A flush line issues one beat a clock for
+the frame's line length ``B`` in beats and then waits for the rest of the
+period. Up to four flush lines follow each other at the period ``P``, so when
+the first starts on clock ``L + P + 2`` the fourth issues its beats on clocks
+``L + 4P + 2`` to ``L + 4P + B + 1``. ``s_axis_tready`` is low for every beat
+of a flush line after the first. A start of frame that arrives during those
+beats waits until the flush line's last beat, and one that arrives between
+flush lines is accepted at once. Flush lines produce no output.
 
 A readout whose line starts lie at most two clocks later than ``P`` therefore
 sees no backpressure when it has no vertical blanking, or at least four line
@@ -337,10 +336,10 @@ waits 2 clocks and sets ``IN_STALL``. The sensor's own timing, about 1,497
 clocks a line for 960 beats, meets the condition.
 
 The line timer is 16 bits wide, so the longest line period that the block
-supports is 65,533 clocks (570 us at 115 MHz). With a longer period the first flush line starts as
-soon as the last line ends, and a frame that arrives during it waits. The
-output is still correct. The testbench's ``long_line`` test shows this case
-at 65,534 clocks and is kept outside the bench runs.
+supports is 65,533 clocks (570 us at 115 MHz). With a longer period the first
+flush line starts as soon as the last line ends, and a frame that arrives
+during it waits. The output is still correct. The testbench's ``long_line``
+test shows this case at 65,534 clocks and is kept outside the bench runs.
 
 4.4 Backpressure
 ----------------
@@ -1103,13 +1102,12 @@ cut and 0.173 mA for a TopVia1 cut, and the currents above still pass.
 
 Table 20 gives the worst drop and the highest current density by layer that
 the project's IR check measured on release 1.0's routed block (run R5), with
-the five taps a rail as the only sources and the technology LEF's
-resistances. They rest on 1.25 times that run's power check at the typical
-corner, 195.06 mW for the workload and 143.35 mW for MBIST, whose wire
-parasitics were estimated from the cell positions of the routed database
-rather than extracted. The
-density is the share of the 70% bar's DC limit. Every wire and via meets the
-bar and the drop passes in both cases.
+the five taps a rail as the only sources and the technology LEF's resistances.
+They rest on 1.25 times that run's power check at the typical corner,
+195.06 mW for the workload and 143.35 mW for MBIST, whose wire parasitics
+were estimated from the cell positions of the routed database rather than
+extracted. The density is the share of the 70% bar's DC limit. Every wire and
+via meets the bar and the drop passes in both cases.
 
 .. table:: Table 20. Drop and highest current density at 1.25 times peak, run R5
 
