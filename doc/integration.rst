@@ -402,8 +402,8 @@ inside them. The earliest arrival (hold) is 0 ns everywhere. Inputs are
 driven by an ``sg13g2_buf_4`` and every port sees 20 fF. The resets are
 asynchronous on assertion. Each is bounded by one core period (8.695 ns) from
 its port to the flip-flops that it clears, with no removal check. The release
-of ``rst_n`` and ``axil_aresetn`` is taken up by their synchronizers, and that
-of ``trst_n`` rests on ``tck`` being stopped (section 3).
+of ``rst_n`` and ``axil_aresetn`` is retimed by their synchronizers, and that
+of ``trst_n`` relies on ``tck`` being stopped (section 3).
 
 .. table:: Table 9. Port budgets
 
