@@ -79,7 +79,9 @@ the paths between the two clocks inside the block, so the chip's timing with
 them does not check this bound: the chip's clock network must hold it.
 
 Only the MBIST handshake crosses between ``tck`` and ``clk``, through
-synchronizers, so ``tck`` may stop whenever the TAP is idle. MBIST runs on
+synchronizers, so ``tck`` may stop whenever the TAP is idle. Stopping ``tck``
+at any point after Update-DR is allowed too. A request left standing then is
+served once, and a reset of ``rst_n`` does not serve it again. MBIST runs on
 ``clk`` at 115 MHz. In scan shift all three clock ports take one tester
 clock (section 6).
 
@@ -87,11 +89,14 @@ clock (section 6).
 =====================
 
 The three resets are active low and are asserted asynchronously. ``rst_n``
-and ``axil_aresetn`` each pass a reset synchronizer, so their domains leave
-reset synchronously, and most registers of a domain take the reset on a
-clock edge. The clock of a domain must therefore run while its reset is
-asserted. ``trst_n`` resets the TAP directly, without a ``tck`` edge. Table 3
-gives the power-up order.
+passes a reset synchronizer on ``clk`` (``u_core_reset_sync``) and
+``axil_aresetn`` one on ``axil_aclk`` (``u_axil_reset_sync``), so each domain
+leaves reset synchronously on its own clock, and most registers of a domain
+take the reset on a clock edge. The clock of a domain must therefore run
+while its reset is asserted. ``trst_n`` resets the TAP directly, without a
+``tck`` edge, and with it the ``clk`` side of the MBIST request handshake
+(the request synchronizer and the acknowledge). Table 3 gives the power-up
+order.
 
 .. table:: Table 3. Power-up order
 
@@ -108,8 +113,15 @@ gives the power-up order.
 Steps 3 and 4 may be swapped. A frame takes its settings when its start of
 frame is accepted, and a frame started before the registers are programmed
 uses their reset values (1,920 x 1,280). ``trst_n`` is released only when the
-TAP is used and is otherwise held low. What each reset does alone is given in
-the interface document, section 5.
+TAP is used and is otherwise held low. It has no synchronizer, so its release
+is timed against no ``tck`` edge. Release ``trst_n`` with ``tck`` stopped; the
+first ``tck`` edge after it counts. ``clk`` may run at that release, because
+the ``clk`` flip-flops that ``trst_n`` clears hold 0 at their inputs then.
+``rst_n`` alone leaves the MBIST request handshake as it stands, so a TAP
+request that was served starts no second run when ``rst_n`` is released, even
+with ``tck`` stopped, and one raised while ``rst_n`` is asserted is served
+once after the release. What each reset does alone is given in the interface
+document, section 5.
 
 4 Supply taps
 =============
@@ -119,16 +131,24 @@ The chip must connect every one of the ten taps to its TopMetal2 core straps,
 because the grid and its IR budget assume all five taps of a rail. Each tap
 pin is 20 x 20 um: ``VDD`` on the inner trunk (x = 1,767.12 to 1,787.12 um)
 and ``VSS`` on the outer one (x = 1,791.12 to 1,811.12 um), at the heights
-of Table 4 above the south edge of the die. Table 4 also gives the current
-through each tap at 1.25 times both peak cases, with the five taps of a rail
-as the only sources (``make tap-currents`` on the solutions of ``make
-ir-check``, run R7); at the peak itself each current is 1.25 times smaller.
-The solution gives each grid segment's current without its direction, so
-a tap's figure is the sum over the segments that cross its outline, an upper
-bound where current passes through: the ``VDD`` taps add up to 202.40 mA
-in the workload case and 147.88 mA with MBIST, the ``VSS`` taps to 210.91
-and 154.07 mA (run R5's ``VDD`` taps added up to 203.27 mA against a load
-of 203.16 mA).
+of Table 4 above the south edge of the die.
+
+Table 4 also gives the current through each tap at 1.25 times both peak
+cases, with the five taps of a rail as the only sources. ``make
+tap-currents`` reads it from the solutions of ``make ir-check``, which takes
+the power of ``make peak-power`` at the typical corner on the routed
+database with its extracted parasitics (specification, section 8.2). The
+figures of Table 4 are release 1.1's (run R7), at 1.25 times 194.22 mW for
+the workload and 141.88 mW for MBIST, from a power check that estimated the
+wire parasitics from the cell positions in that run. At the peak itself each
+current is 1.25 times smaller. The solution gives each grid segment's
+current without its direction, so a tap's figure is the sum over the
+segments that cross its outline, an upper bound where current passes
+through: the ``VDD`` taps add up to 202.40 mA in the workload case and
+147.88 mA with MBIST, the ``VSS`` taps to 210.91 and 154.07 mA (run R5's
+``VDD`` taps added up to 203.27 mA against a load of 203.16 mA). The sign-off
+command measures no tap current, and its drop rests on its own power figure
+and extraction.
 
 .. list-table:: Table 4. Supply taps and their current at 1.25 times peak, run R7
    :header-rows: 1
@@ -277,7 +297,9 @@ readout and the ISP, and what they see.
    Line length and frame height                    16 to 1,920 pixels, even, and 4 to 1,280 lines, as programmed
    Line starts within a frame                      at most two clocks later than the frame's longest line period
    No vertical blanking                            no backpressure on the readout
-   Blanking of four line times or more             no backpressure on the readout
+   Blanking of four line times or more             no backpressure on the readout with a line period at least two clocks
+                                                   longer than a line's beats, which the sensor's timing meets (with a
+                                                   shorter period a start of frame can meet the fourth flush line)
    Blanking of under four line times               a start of frame that meets a flush line waits for its last beat,
                                                    at most one line length in beats (960 clocks at 1,920 pixels)
    New line length or frame height                 ``s_axis_tready`` low at the next start of frame until four flush
@@ -317,7 +339,10 @@ Table 7 lists them.
 
 Table 8 gives what the project's own checks measured on the release run
 of release 1.1 (run R7: ``make signoff`` once from a clean checkout of
-commit ``6c372b0`` with an empty build folder). The README gives the
+commit ``6c372b0`` with an empty build folder). Its power figures were
+computed at the typical corner on the routed database with the wire
+parasitics estimated from the cell positions, and its drop and current
+figures rest on 1.25 times them. The README gives the
 sign-off command's verdict on that run, release 1.0's figures (run R5)
 beside them, and what stays open.
 
@@ -375,24 +400,30 @@ block drives it; both count from the mean clock arrival at the block's
 registers of that clock, so the block's insertion delay (section 10) lies
 inside them. The earliest arrival (hold) is 0 ns everywhere. Inputs are
 driven by an ``sg13g2_buf_4`` and every port sees 20 fF. The resets are
-asynchronous on assertion; their release is timed within one period of their
-own clock.
+asynchronous on assertion. Each is bounded by one core period (8.695 ns) from
+its port to the flip-flops that it clears, with no removal check. The release
+of ``rst_n`` and ``axil_aresetn`` is retimed by their synchronizers, and that
+of ``trst_n`` relies on ``tck`` being stopped (section 3).
 
 .. table:: Table 9. Port budgets
 
-   =====================================================================  ===============  ====================  ===========
+   =====================================================================  ===============  ====================  ===================
    Ports                                                                  Clock            ``func``, ``bist``    ``shift``
-   =====================================================================  ===============  ====================  ===========
+   =====================================================================  ===============  ====================  ===================
    ``s_axis_*`` inputs, ``s_axis_tready``                                 ``clk``          3.5 ns                16.0 ns
    ``m_axis_*`` outputs, ``m_axis_tready``                                ``clk``          3.9 ns                16.0 ns
    ``s_axil_*`` inputs and outputs                                        ``axil_aclk``    8.7 ns                16.0 ns
    ``tap_tms``, ``tap_tdi``, ``tap_tdo``                                  ``tck``          20.0 ns at the pin    16.0 ns
-   ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_enable``, ``scan_mode``    ``clk``          3.478 ns              16.0 ns
-   =====================================================================  ===============  ====================  ===========
+   ``scan_in[7:1]``, ``scan_out[7:0]``, ``scan_enable``, ``scan_mode``    ``clk``          3.478 ns              16.0 ns
+   ``scan_in[0]``                                                         ``tck``          20.0 ns               16.0 ns on ``clk``
+   =====================================================================  ===============  ====================  ===================
 
 The TAP's functional budget counts from the ``tck`` edge at the pin, so it
-includes the ``tck`` tree. In ``shift`` every port takes 40% of the 40 ns
-tester period, and the tester's own timing is in section 6.
+includes the ``tck`` tree. ``scan_in[0]`` reaches only the latch on ``tck``
+that heads chain 0 (section 6), so in ``func`` and ``bist`` it is timed
+against ``tck``, at 40% of its period. In ``shift`` every port takes 40% of
+the 40 ns tester period, ``scan_in[0]`` against ``clk`` like the other scan
+ports, and the tester's own timing is in section 6.
 
 12 Spare cells
 ==============

@@ -202,18 +202,23 @@ outcome of each malformed case. The flags are the error bits of ``STATUS``.
         - ``SOF_EARLY``
       * - no ``tuser`` where a frame must start
         - beat accepted and dropped
-        - ``SOF_MISSING``
+        - ``SOF_MISSING`` alone, whatever the beat's ``tlast``
 
 A frame must start after reset, after MBIST, and after the last line of a
 frame. The stream therefore falls back into step at the next ``tuser`` that
 arrives where a frame may start.
 
 ``s_axis_tready`` is low while ``rst_n`` holds the core in reset, while MBIST
-runs, while the pipeline is stalled (section 1.3), while a start of frame
-waits for a flush line to finish its beats, and while a start of frame with a
-new line length or frame height waits for four flush lines of the old
-geometry. It is high otherwise. A beat offered while ``s_axis_tready`` is low
-sets the ``IN_STALL`` flag of ``STATUS`` (section 2).
+runs, while the pipeline is stalled (section 1.3), while a flush line issues
+its beats after the first, and while a start of frame with a new line length
+or frame height waits for four flush lines of the old geometry. It is high
+otherwise. A beat offered while ``s_axis_tready`` is low sets the
+``IN_STALL`` flag of ``STATUS`` (section 2). A flush line lowers
+``s_axis_tready`` whether or not a start of frame is offered, so a beat
+without ``tuser`` where a frame must start also waits, sets ``IN_STALL``, and
+is dropped with ``SOF_MISSING`` when taken. The specification (section 4.3)
+gives the clocks on which flush lines run. A start of frame after a reset of
+``rst_n`` or an MBIST run never waits for flush lines.
 
 1.3 Pixel output
 ----------------
@@ -381,11 +386,16 @@ and returns ``OKAY``. ``wstrb`` selects the bytes written.
 =============
 
 A run is started by writing 1 to ``MBIST_CONTROL.START`` or by the TAP's MBIST
-instruction (section 4). ``BUSY`` is 1 while the run lasts. When it ends,
-``DONE`` is 1, ``FAIL`` holds one bit a macro and ``PASS`` is 1 when ``FAIL``
-is all zero. ``DONE``, ``PASS`` and ``FAIL`` clear when the next run starts.
-A run on all ten macros takes 5,120 memory accesses and completes within
-5,200 ``clk`` cycles.
+instruction (section 4). A ``START`` written while ``rst_n`` is asserted is
+ignored. A request from the TAP starts one run, and a reset of ``rst_n``
+alone does not start it again (Table 7). ``BUSY`` is 1 while the run lasts.
+From the ``axil_aclk`` edge after the one that performs a ``START`` write,
+``MBIST_STATUS`` reads ``BUSY`` until the run ends, unless a run was already
+in progress. A read on the write's own edge returns the status before it, as
+for every register. When the run ends, ``DONE`` is 1, ``FAIL`` holds one bit
+a macro and ``PASS`` is 1 when ``FAIL`` is all zero. ``DONE``, ``PASS`` and
+``FAIL`` clear when the next run starts. A run on all ten macros takes 5,120
+memory accesses and completes within 5,200 ``clk`` cycles.
 
 When a run starts, every pixel held in the pipeline is discarded, except the
 beats in the output stage's buffer, which are still offered until transferred.
@@ -462,19 +472,24 @@ behind it accepts a transfer.
         - Unchanged
       * - ``rst_n``
         - pipeline and pixels in it, framing, flush state, ``STATUS`` flags, MBIST sequencer with ``BUSY``, ``DONE``, ``PASS``, ``FAIL``; ``s_axis_tready`` and ``m_axis_tvalid`` fall at once
-        - registers, TAP; a TAP request still pending is served after release
+        - registers, TAP, and the ``clk`` side of the TAP's MBIST handshake (request synchronizer and acknowledge), so a TAP request that was already served starts no second run at the release, even with ``tck`` stopped, and one that is raised or still waiting while ``rst_n`` is asserted is served once after the release
       * - ``axil_aresetn``
-        - every register of Table 3 to its reset value; a transaction in progress is dropped without response; ready and valid fall at once
+        - the RW registers of Table 3 to their reset values; a transaction in progress is dropped without response; ready and valid fall at once
         - pipeline and frames already started (they keep their copied settings), ``STATUS`` flags, MBIST run
       * - ``trst_n``
-        - TAP controller to Test-Logic-Reset, instruction IDCODE, MBIST request, all without a ``tck`` edge
+        - TAP controller to Test-Logic-Reset, instruction IDCODE, MBIST request with its ``clk``-side synchronizer and acknowledge, all without a ``tck`` edge
         - pipeline, registers, an MBIST run in progress
 
 After ``rst_n`` is released, ``s_axis_tready`` rises within four ``clk``
 edges and the input stage waits for a start of frame. After
 ``axil_aresetn`` is released, the AXI4-Lite ready signals rise within four
-``axil_aclk`` edges. After ``trst_n`` is released, the first ``tck`` edge
-already counts, so TMS 0,1,1,0,0 reaches Shift-IR.
+``axil_aclk`` edges.
+
+``trst_n`` clears the TAP's flip-flops directly and has no synchronizer, so
+its release is timed against no ``tck`` edge. Release ``trst_n`` with ``tck``
+stopped; the first ``tck`` edge after it counts, so TMS 0,1,1,0,0 reaches
+Shift-IR. The ``clk`` flip-flops that ``trst_n`` also clears hold 0 at their
+inputs when it is released, so ``clk`` may run then.
 
 6 Concurrent requests
 =====================
@@ -503,7 +518,9 @@ resource.
         - frame dropped, as in section 3; the next frame after the run is whole
       * - MBIST started while ``m_axis_tready`` is held low
         - run completes; beats in the output buffer wait for ``m_axis_tready``
-      * - start of frame while a flush line issues its beats
+      * - start of frame on the clock on which a flush line would issue its first beat
+        - frame accepted, and that flush line does not start
+      * - start of frame while a flush line issues its beats after the first
         - waits for the flush line's last beat
       * - new line length or frame height at a start of frame
         - waits for four flush lines of the old geometry

@@ -309,25 +309,37 @@ the windows replicate that frame's bottom edge. Back-to-back lines and frames
 with no blanking therefore stream at two pixels a clock.
 
 When no further line arrives, the last four lines are pushed out by flush
-lines. The input stage measures the longest line period of the frame (from
-one accepted first beat of a line to the next). When the last line of a frame
-has started and no start of frame has been accepted for that period plus two
-clocks, the input stage starts a flush line. A flush line issues one beat a
-clock for the frame's line length and then waits for the rest of the period.
-Up to four flush lines follow each other at the measured period. A start of
-frame that arrives while a flush line issues its beats waits until that flush
-line's last beat (``s_axis_tready`` low), and one that arrives between flush
-lines is accepted at once. A readout whose line starts lie at most two clocks
-later than the longest period of the frame therefore sees no backpressure,
-whether it has no vertical blanking or at least four line times of it.
-Flush lines produce no output.
+lines. The input stage measures the longest line period ``P`` of the frame,
+from one accepted first beat of a line to the next. The line timer counts only
+clocks on which the pipeline advances, so clocks stalled by ``m_axis_tready``
+count neither in a period nor toward a flush line. When the last line of a
+frame has started and no start of frame has been accepted for ``P`` plus two
+clocks, the input stage starts a flush line. Its first beat is issued on clock
+``L + P + 2``, ``L`` being the clock that took the last line's first beat, or
+on the clock after the last line's last beat if that is later, unless a start
+of frame is accepted on that clock. A flush line issues one beat a clock for
+the frame's line length ``B`` in beats and then waits for the rest of the
+period. Up to four flush lines follow each other at the period ``P``, so when
+the first starts on clock ``L + P + 2`` the fourth issues its beats on clocks
+``L + 4P + 2`` to ``L + 4P + B + 1``. ``s_axis_tready`` is low for every beat
+of a flush line after the first. A start of frame that arrives during those
+beats waits until the flush line's last beat, and one that arrives between
+flush lines is accepted at once. Flush lines produce no output.
+
+A readout whose line starts lie at most two clocks later than ``P`` therefore
+sees no backpressure when it has no vertical blanking, or at least four line
+times of it, with a line period at least two clocks longer than a line's
+beats. With a shorter period a start of frame at ``L + 5P`` meets the fourth
+flush line. For example, with 16-pixel lines at a period of 8 clocks and a
+frame height of 4, a start of frame 40 clocks after the last line's start
+waits 2 clocks and sets ``IN_STALL``. The sensor's own timing, about 1,497
+clocks a line for 960 beats, meets the condition.
 
 The line timer is 16 bits wide, so the longest line period that the block
-supports is 65,533 clocks (570 us at 115 MHz, against about 1,500 clocks for
-the sensor's line time). With a longer period the first flush line starts as
-soon as the last line ends, and a frame that arrives during it waits. The
-output is still correct. The testbench's ``long_line`` test shows this case
-at 65,534 clocks and is kept outside the bench runs.
+supports is 65,533 clocks (570 us at 115 MHz). With a longer period the first
+flush line starts as soon as the last line ends, and a frame that arrives
+during it waits. The output is still correct. The testbench's ``long_line``
+test shows this case at 65,534 clocks and is kept outside the bench runs.
 
 4.4 Backpressure
 ----------------
@@ -402,7 +414,8 @@ from the stage before it when the first row of the frame reaches it. A
 register written during a frame therefore applies from the next start of
 frame on, to whole frames only. A change of line length or frame height holds
 ``s_axis_tready`` low at the next start of frame until four flush lines of the
-old geometry have run.
+old geometry have run. A start of frame after a reset of ``rst_n`` or an MBIST
+run never waits for flush lines.
 
 5.4 Modes
 ---------
@@ -942,11 +955,22 @@ The grid keeps its size, and section 8.5 gives the workload budget.
 ----------
 
 The static drop must stay within 2% of the 1.2 V supply, 24 mV a rail, at
-1.25 times peak power. The sign-off command judges the drop at the power of
-the maximum-texture workload itself. Static drop is proportional to current,
-so its limit there is 1.6% (2% / 1.25), which is the same bar. The IR and
-current-density maps are made at 1.25 times peak for both cases, with the
-five taps of each rail as the only sources.
+1.25 times peak power. The project's own checks hold the design to it.
+``make peak-power`` computes the power of both peak cases at the typical
+corner on the routed database, with the parasitics extracted from it
+(nominal extraction). ``make ir-check`` solves each rail for both cases at
+1.25 times that power, with the five taps of the rail as the only sources.
+The current density of every grid wire and via, the current through each tap
+(``make tap-currents``) and the IR and current-density maps come from the
+same solutions.
+
+The sign-off command judges the drop at its own power figure, from its own
+workload run on the final netlist with its own extraction, and not at the
+workload peak of the project's power check. It applies no factor of 1.25,
+so its limit at that power is 1.6% (2% / 1.25). On release 1.2 (run R10) its
+power figure is 179.91 mW and its drop 9.08 mV (0.76%). The project's power
+check gave 194.23 mW for the workload on the same database, with the wire
+parasitics estimated from the cell positions in that run.
 
 Every wire and via of the grid must carry under 70% of its DC limit at
 1.25 times peak. Table 17 gives the limits of the grid layers as the kit's
@@ -1077,11 +1101,13 @@ the Metal1 limit. Read as a current per square micron of cut, as LEF defines
 cut and 0.173 mA for a TopVia1 cut, and the currents above still pass.
 
 Table 20 gives the worst drop and the highest current density by layer that
-the project's IR check measured on the release run's routed block (run R5), at
-1.25 times each peak case, with the five taps a rail as the only sources
-and the technology LEF's resistances. The density is the share of the 70%
-bar's DC limit. Every wire and via meets the bar and the drop passes in
-both cases.
+the project's IR check measured on release 1.0's routed block (run R5), with
+the five taps a rail as the only sources and the technology LEF's resistances.
+They rest on 1.25 times that run's power check at the typical corner,
+195.06 mW for the workload and 143.35 mW for MBIST, whose wire parasitics
+were estimated from the cell positions of the routed database rather than
+extracted. The density is the share of the 70% bar's DC limit. Every wire and
+via meets the bar and the drop passes in both cases.
 
 .. table:: Table 20. Drop and highest current density at 1.25 times peak, run R5
 
