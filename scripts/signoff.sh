@@ -78,6 +78,8 @@ own_checks_main() {
   check "floorplan check, scan faults" make_built check-scan-floorplan-fault SCAN_ODB=$final_odb
   check "line buffers"             make_built check-linebuf
   check "line buffers, damaged copies" make_built check-linebuf-fault
+  check "TAP reset"                make_built check-tap-reset
+  check "TAP reset, unmended handshake" make_built check-tap-reset-fault
   check "power split"              make_built power-split
   check "power split, damaged copy" make_built power-split-fault
   check "tree timing"              make_built tree-timing CLOCK_ODB=build/flow/4_cts.odb
