@@ -595,7 +595,7 @@ check-linebuf-fault:
 	grep -E -m 1 -x "linebuf_check: odd_gaps: ERROR raw u_hg_[a-z]+: half word write of word 0 at [0-9.]+ ns, expected half word write of word 479" $(OWN_DIR)/linebuf_shared_address.log
 	grep -E -m 1 -x "linebuf_check: odd_gaps: ERROR [a-z]+ u_[a-z_]+ word 479 read for row n-[1-4] of line [0-9]+ holds no line, not line [0-9]+" $(OWN_DIR)/linebuf_shared_address.log
 
-# TAP testbench of MBIST requests across rst_n with tck stopped, seven runs
+# TAP testbench of MBIST requests across rst_n with tck stopped, eight runs
 # on the RTL
 .PHONY: check-tap-reset check-tap-reset-fault
 
@@ -605,7 +605,8 @@ check-tap-reset:
 # With the handshake reset by rst_n, a request that still stands at the
 # release must start a second run. The TAP drops it on the third rising tck
 # edge in Run-Test/Idle, so the stops after zero to two edges fail, as does
-# a run cut by rst_n, and the stops after three and four edges pass.
+# a run cut by rst_n, and the stops after three and four edges pass. A new
+# request raised in rst_n behind an open handshake is served by that copy.
 check-tap-reset-fault:
 	@mkdir -p $(OWN_DIR)
 	! scripts/tap_reset_check --patch tests/cases/tap_reset_unmended.patch > $(OWN_DIR)/tap_reset_unmended.log 2>&1
@@ -621,9 +622,10 @@ check-tap-reset-fault:
 	grep -E -x "tap_reset_check: CASE stop_3: PASS in [0-9.]+ s" $(OWN_DIR)/tap_reset_unmended.log
 	grep -E -x "tap_reset_check: CASE stop_4: PASS in [0-9.]+ s" $(OWN_DIR)/tap_reset_unmended.log
 	grep -E -x "tap_reset_check: CASE request_in_reset: PASS in [0-9.]+ s" $(OWN_DIR)/tap_reset_unmended.log
+	grep -E -x "tap_reset_check: CASE second_request_in_reset: PASS in [0-9.]+ s" $(OWN_DIR)/tap_reset_unmended.log
 	grep -E -x "tap_reset_check: CASE run_in_reset: FAIL \([0-9]+ errors\) in [0-9.]+ s" $(OWN_DIR)/tap_reset_unmended.log
 	grep -x "tap_reset_check: ERROR run_in_reset: 2 runs by 200 clk after the rst_n release, expected 1" $(OWN_DIR)/tap_reset_unmended.log
-	grep -x "tap_reset_check: FAIL, 4 of 7 runs failed" $(OWN_DIR)/tap_reset_unmended.log
+	grep -x "tap_reset_check: FAIL, 4 of 8 runs failed" $(OWN_DIR)/tap_reset_unmended.log
 
 # Register tests of the testbench on the final netlist. Release 1.1's final
 # database, without IN_STALL and with ID 0x4D460100, put in BASE_DIR, must

@@ -573,6 +573,31 @@ module tap_reset_tb;
     restart_and_request();
   endtask
 
+  // As above, but the handshake of an earlier served request is still open
+  // because tck stopped right after it. tck runs again while rst_n is
+  // asserted and the new request must still give one run after the release.
+  task automatic case_second_request_in_reset();
+    longint      update_edge;
+    longint      release_edge;
+    logic [15:0] captured;
+
+    tap_load_mbist();
+    tap_request(0, update_edge, captured);
+    expect_run(0, update_edge, "the Update-DR");
+    wait_clocks(SETTLE_CLOCKS);
+    assert_core_reset();
+    wait_clocks(20);
+    tap_idle(RESTART_CYCLES);
+    tap_request(0, update_edge, captured);
+    wait_clocks(100);
+    check_runs(1, "while rst_n is asserted");
+    release_core_reset(1'b0, release_edge);
+    expect_run(1, release_edge, "the rst_n release");
+    wait_clocks(WATCH_CLOCKS);
+    check_runs(2, "after the second request raised in reset");
+    restart_and_request();
+  endtask
+
   // A run in progress when rst_n is asserted, with tck stopped since the
   // request, is cut and does not start again.
   task automatic case_run_in_reset();
@@ -601,14 +626,15 @@ module tap_reset_tb;
     runs       = 0;
     power_up();
     case (name)
-      "stop_0":           case_stop(0);
-      "stop_1":           case_stop(1);
-      "stop_2":           case_stop(2);
-      "stop_3":           case_stop(3);
-      "stop_4":           case_stop(4);
-      "request_in_reset": case_request_in_reset();
-      "run_in_reset":     case_run_in_reset();
-      default:            check(0, "no such case");
+      "stop_0":                  case_stop(0);
+      "stop_1":                  case_stop(1);
+      "stop_2":                  case_stop(2);
+      "stop_3":                  case_stop(3);
+      "stop_4":                  case_stop(4);
+      "request_in_reset":        case_request_in_reset();
+      "second_request_in_reset": case_second_request_in_reset();
+      "run_in_reset":            case_run_in_reset();
+      default:                   check(0, "no such case");
     endcase
 
     if (errors == errors_before) begin
@@ -620,7 +646,8 @@ module tap_reset_tb;
   endtask
 
   initial begin
-    string names [$] = '{"stop_0", "stop_1", "stop_2", "stop_3", "stop_4", "request_in_reset", "run_in_reset"};
+    string names [$] = '{"stop_0", "stop_1", "stop_2", "stop_3", "stop_4", "request_in_reset",
+                          "second_request_in_reset", "run_in_reset"};
     string name;
 
     if ($value$plusargs("case=%s", name))
