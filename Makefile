@@ -597,7 +597,7 @@ check-linebuf-fault:
 
 # TAP testbench of MBIST requests across rst_n with tck stopped, eight runs
 # on the RTL
-.PHONY: check-tap-reset check-tap-reset-fault
+.PHONY: check-tap-reset check-tap-reset-fault check-tap-reset-held-fault
 
 check-tap-reset:
 	scripts/tap_reset_check
@@ -626,6 +626,14 @@ check-tap-reset-fault:
 	grep -E -x "tap_reset_check: CASE run_in_reset: FAIL \([0-9]+ errors\) in [0-9.]+ s" $(OWN_DIR)/tap_reset_unmended.log
 	grep -x "tap_reset_check: ERROR run_in_reset: 2 runs by 200 clk after the rst_n release, expected 1" $(OWN_DIR)/tap_reset_unmended.log
 	grep -x "tap_reset_check: FAIL, 4 of 8 runs failed" $(OWN_DIR)/tap_reset_unmended.log
+
+# An acknowledge that holds through the core reset, with no pending flag,
+# must lose a second request raised in the reset.
+check-tap-reset-held-fault:
+	@mkdir -p $(OWN_DIR)
+	! scripts/tap_reset_check --patch tests/cases/tap_reset_held_acknowledge.patch > $(OWN_DIR)/tap_reset_held.log 2>&1
+	grep -x "tap_reset_check: ERROR second_request_in_reset: no run started within 64 clk of the rst_n release" $(OWN_DIR)/tap_reset_held.log
+	grep -x "tap_reset_check: FAIL, 1 of 8 runs failed" $(OWN_DIR)/tap_reset_held.log
 
 # Register tests of the testbench on the final netlist. Release 1.1's final
 # database, without IN_STALL and with ID 0x4D460100, put in BASE_DIR, must

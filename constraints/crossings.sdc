@@ -24,7 +24,7 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 # synchronizers u_core_reset_sync (clk) and u_axil_reset_sync (axil_aclk).
 # trst_n has no synchronizer. The host releases it with tck stopped, so no
 # tck edge falls in the removal window, and the clk flip-flops that it also
-# clears (the MBIST request synchronizer and acknowledge) hold 0 at their
-# inputs when it is released.
+# clears (the MBIST request synchronizer, acknowledge and pending flag) hold
+# 0 at their inputs when it is released.
 set_max_delay 8.695 -ignore_clock_latency -from [get_ports {rst_n axil_aresetn trst_n}]
 set_false_path -hold -from [get_ports {rst_n axil_aresetn trst_n}]

@@ -95,7 +95,7 @@ leaves reset synchronously on its own clock, and most registers of a domain
 take the reset on a clock edge. The clock of a domain must therefore run
 while its reset is asserted. ``trst_n`` resets the TAP directly, without a
 ``tck`` edge, and with it the ``clk`` side of the MBIST request handshake
-(the request synchronizer and the acknowledge). Table 3 gives the power-up
+(the request synchronizer, the acknowledge and the pending flag). Table 3 gives the power-up
 order.
 
 .. table:: Table 3. Power-up order

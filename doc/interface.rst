@@ -472,12 +472,12 @@ behind it accepts a transfer.
         - Unchanged
       * - ``rst_n``
         - pipeline and pixels in it, framing, flush state, ``STATUS`` flags, MBIST sequencer with ``BUSY``, ``DONE``, ``PASS``, ``FAIL``; ``s_axis_tready`` and ``m_axis_tvalid`` fall at once
-        - registers, TAP, and the ``clk`` side of the TAP's MBIST handshake (request synchronizer and acknowledge), so a TAP request that was already served starts no second run at the release, even with ``tck`` stopped, and one that is raised or still waiting while ``rst_n`` is asserted is served once after the release
+        - registers, TAP, and the ``clk`` side of the TAP's MBIST handshake (request synchronizer, acknowledge and pending flag), so a TAP request that was already served starts no second run at the release, even with ``tck`` stopped, and one that is raised or still waiting while ``rst_n`` is asserted is served once after the release
       * - ``axil_aresetn``
         - the RW registers of Table 3 to their reset values; a transaction in progress is dropped without response; ready and valid fall at once
         - pipeline and frames already started (they keep their copied settings), ``STATUS`` flags, MBIST run
       * - ``trst_n``
-        - TAP controller to Test-Logic-Reset, instruction IDCODE, MBIST request with its ``clk``-side synchronizer and acknowledge, all without a ``tck`` edge
+        - TAP controller to Test-Logic-Reset, instruction IDCODE, MBIST request with its ``clk``-side synchronizer, acknowledge and pending flag, all without a ``tck`` edge
         - pipeline, registers, an MBIST run in progress
 
 After ``rst_n`` is released, ``s_axis_tready`` rises within four ``clk``

@@ -57,26 +57,30 @@ module mbist_ctrl
   // Start requests
   // ---------------------------------------------------------------------------
 
-  logic tap_start;
+  logic tap_pending;
   logic run_start;
 
-  assign tap_start = tap_request & ~tap_acknowledge;
-  assign run_start = (phase == IDLE) & (start | tap_start);
+  assign run_start = (phase == IDLE) & (start | tap_pending);
 
-  // The acknowledge is the clk side's memory of the request that it has
-  // served. The TAP drops its request only on a tck edge, and tck may stop
-  // whenever the TAP is idle, so the request can still stand when rst_n is
-  // asserted and released. The acknowledge is therefore reset by the TAP's
-  // own reset and holds its value while the core reset is asserted: a
-  // request that was served stays served, and one raised during the core
-  // reset is served once the reset is released. At the release of tap_rst_n
-  // the request is low and the acknowledge is low, so the release changes no
-  // flip-flop.
+  // The acknowledge follows the request, so the handshake with the TAP
+  // completes whatever the core reset does. A rising request sets
+  // tap_pending, which the next clock out of core reset takes or drops
+  // (a run already going on ignores it). The TAP drops its request only on
+  // a tck edge and tck may stop at any time, so the handshake and the
+  // pending flag are reset by trst_n alone: a request that was served stays
+  // served across rst_n, and one raised during it is served once after the
+  // release. At the release of trst_n all three hold 0 at their inputs.
   always_ff @(posedge clk or negedge tap_rst_n) begin
     if (!tap_rst_n) begin
       tap_acknowledge <= 1'b0;
-    end else if (rst_n) begin
+      tap_pending     <= 1'b0;
+    end else begin
       tap_acknowledge <= tap_request;
+      if (tap_request && !tap_acknowledge) begin
+        tap_pending <= 1'b1;
+      end else if (rst_n) begin
+        tap_pending <= 1'b0;
+      end
     end
   end
 

@@ -348,9 +348,9 @@ module meadowfoam
   // Memory BIST
   // ---------------------------------------------------------------------------
 
-  // The request synchronizer and the acknowledge are reset by trst_n, like
-  // the TAP that raises the request, so that rst_n alone leaves the
-  // handshake as it stands (interface, section 5).
+  // The request synchronizer is reset by trst_n, like the TAP that raises
+  // the request and the acknowledge in u_mbist_ctrl, so that rst_n alone
+  // leaves the handshake as it stands.
   sync_2ff u_tap_request_sync (
     .clk   (clk),
     .rst_n (trst_n),

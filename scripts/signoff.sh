@@ -80,6 +80,7 @@ own_checks_main() {
   check "line buffers, damaged copies" make_built check-linebuf-fault
   check "TAP reset"                make_built check-tap-reset
   check "TAP reset, unmended handshake" make_built check-tap-reset-fault
+  check "TAP reset, held acknowledge"  make_built check-tap-reset-held-fault
   check "power split"              make_built power-split
   check "power split, damaged copy" make_built power-split-fault
   check "tree timing"              make_built tree-timing CLOCK_ODB=build/flow/4_cts.odb

@@ -93,7 +93,7 @@ reason = "register file reset, asserted at once and released through two axil_ac
 [[crossing]]
 scheme = "other"
 from   = ["trst_n"]
-reason = "IEEE 1149.1 test reset, not synchronized: it clears every tck flip-flop and, on clk, the MBIST request synchronizer and acknowledge directly. The integration notes require its release with tck stopped, so the first tck edge after it counts, and the clk flip-flops that it clears hold 0 at their inputs when it is released"
+reason = "IEEE 1149.1 test reset, not synchronized: it clears every tck flip-flop and, on clk, the MBIST request synchronizer, acknowledge and pending flag directly. The integration notes require its release with tck stopped, so the first tck edge after it counts, and the clk flip-flops that it clears hold 0 at their inputs when it is released"
 
 [[crossing]]
 scheme = "synchroniser"
