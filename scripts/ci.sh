@@ -66,10 +66,13 @@ coverage_lane() {
   step "bench on a deeper color pipeline" make bench-depth-fault
 }
 
-# Clock gates against release 1.0
+# Clock gates against release 1.0, and the TAP request across a core reset
 proof_lane() {
   step "gate equivalence" make check-gate-equivalence
   step "gate equivalence, enable dropped" make check-gate-equivalence-fault
+  step "TAP reset" make check-tap-reset
+  step "TAP reset, unmended handshake" make check-tap-reset-fault
+  step "TAP reset, held acknowledge" make check-tap-reset-held-fault
 }
 
 steps=(
@@ -82,6 +85,9 @@ steps=(
   "bench on a deeper color pipeline"
   "gate equivalence"
   "gate equivalence, enable dropped"
+  "TAP reset"
+  "TAP reset, unmended handshake"
+  "TAP reset, held acknowledge"
 )
 
 flow_lane &
