@@ -99,10 +99,38 @@ proc on_macro {x y} {
   return 0
 }
 
+# The point at a share of the way from a driver to its loads: along a
+# route that runs in x first, in y first, or in a straight line. A capture
+# flip-flop's wire runs west along its channel and then north or south in
+# the band, so the straight line to its loads crosses the macros. In trial
+# A2's ECO stage three such buffers found no point off the macros on it and
+# were left beside their drivers, with the whole wire behind them.
+proc path_point {dx dy cx cy share path} {
+  set span_x [expr {abs($cx - $dx)}]
+  set span_y [expr {abs($cy - $dy)}]
+  set along  [expr {$share * ($span_x + $span_y)}]
+  set sign_x [expr {$cx >= $dx ? 1 : -1}]
+  set sign_y [expr {$cy >= $dy ? 1 : -1}]
+  if {$path eq "x"} {
+    if {$along <= $span_x} {
+      return [list [expr {round($dx + $sign_x * $along)}] $dy]
+    }
+    return [list $cx [expr {round($dy + $sign_y * ($along - $span_x))}]]
+  }
+  if {$path eq "y"} {
+    if {$along <= $span_y} {
+      return [list $dx [expr {round($dy + $sign_y * $along)}]]
+    }
+    return [list [expr {round($dx + $sign_x * ($along - $span_y))}] $cy]
+  }
+  return [list [expr {round($dx + $share * ($cx - $dx))}] [expr {round($dy + $share * ($cy - $dy))}]]
+}
+
 # A buffer (sg13g2_buf_8 unless named) ahead of the given loads, at their
 # centre or, given a driver, beside the driver's pin; given a share as
-# well, that share of the way from the driver's pin to the loads' centre,
-# or the nearest share to it (0.1 steps) that keeps off the macros
+# well, that share of the way from the driver's pin to the loads' centre
+# (path_point), or the nearest share to it (0.1 steps) that keeps off the
+# macros
 proc buffer_loads {iterms name {driver ""} {cell sg13g2_buf_8} {share 0}} {
   set pins {}
   set sx 0
@@ -131,12 +159,16 @@ proc buffer_loads {iterms name {driver ""} {cell sg13g2_buf_8} {share 0}} {
         if {$f <= 0 || $f >= 1} {
           continue
         }
-        set px [expr {round($dx + $f * ($cx - $dx))}]
-        set py [expr {round($dy + $f * ($cy - $dy))}]
-        if {![on_macro $px $py]} {
-          set x $px
-          set y $py
-          set placed 1
+        foreach path {x y line} {
+          lassign [path_point $dx $dy $cx $cy $f $path] px py
+          if {![on_macro $px $py]} {
+            set x $px
+            set y $py
+            set placed 1
+            break
+          }
+        }
+        if {$placed} {
           break
         }
       }

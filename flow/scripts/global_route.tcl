@@ -147,10 +147,10 @@ set rule_margins {slew 0.20 capacitance 0.20 fanout 0.0}
 # repeaters (chain_repeaters in eco_sizing.tcl). The new and resized cells
 # are then legalized, and their nets routed again.
 proc repair_round {round places_before} {
-  global setup_target hold_margin build_dir max_wire_length
+  global setup_target hold_margin build_dir
 
   set_dont_use sg13g2_buf_1
-  repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $max_wire_length
+  repair_design -slew_margin 20 -cap_margin 20
   unset_dont_use sg13g2_buf_1
   chain_repeaters route${round}_repeater_
   fix_design_rules route${round}_split_ route${round}_pin_ route${round}_drive_
@@ -178,15 +178,6 @@ proc repair_round {round places_before} {
   report_slack
   report_rule_margins
 }
-
-# Wires are cut at 1,000 um. Routed wire reads about 0.22 fF/um at the slow
-# corner, so such a wire stays under the 270 fF margin of the 300 fF limit
-# with its pins. The capture outputs of the merged odd pair run about
-# 1,600 um to their slot multiplexers in the band, and their global routes
-# read under the repair margin while the extraction of trial A2 gave up to
-# 375.7 fF after the design-rule pass, since their routes detour around the
-# crowded channel mouth.
-set max_wire_length 1000
 
 # Legalization and the new routes took the first round's worst setup path
 # from +0.169 to -0.032 ns (release 1.1's 4_cts.odb), so a second round
