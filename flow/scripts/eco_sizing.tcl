@@ -64,6 +64,32 @@ proc far_loads {driver} {
   return [lmap entry [lsort -decreasing -integer -index 0 $loads] {lindex $entry 1}]
 }
 
+# The antenna diodes of a net that lie nearer to one of the given loads than
+# to the net's driver. They go behind a buffer with those loads. In trial
+# A2's layout the diodes stayed on the driver's net beside the far gates that
+# they protect, so a capture flip-flop whose loads had gone behind a buffer
+# still drove the whole wire (captured[32] of u_lower_odd at 0.3123 pF
+# after the ECO stage's split, 0.3038 pF after the design-rule pass's).
+proc diodes_near {loads} {
+  global diode
+  set net    [[lindex $loads 0] getNet]
+  set driver [net_driver [lindex $loads 0]]
+  set found  {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] ne $diode} {
+      continue
+    }
+    set own [expr {$driver eq "" ? 1e18 : [distance [$iterm getInst] [$driver getInst]]}]
+    foreach load $loads {
+      if {[distance [$iterm getInst] [$load getInst]] < $own} {
+        lappend found $iterm
+        break
+      }
+    }
+  }
+  return $found
+}
+
 # The loads on the far load's side of the driver, along the axis on which
 # that load lies farther from it, farthest first
 proc far_side_loads {driver loads} {
@@ -140,6 +166,9 @@ proc buffer_loads {iterms name {driver ""} {cell sg13g2_buf_8} {share 0}} {
     lassign [[$iterm getInst] getLocation] x y
     incr sx $x
     incr sy $y
+  }
+  foreach iterm [diodes_near $iterms] {
+    lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   }
   set n [llength $iterms]
   set x [expr {$sx / $n}]
@@ -364,7 +393,7 @@ proc chain_repeaters {prefix} {
       set name $prefix$repeaters
       begin_changes
       insert_buffer -buffer_cell sg13g2_buf_8 \
-        -load_pins [lmap load $beyond {get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"}] \
+        -load_pins [lmap load [concat $beyond [diodes_near $beyond]] {get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"}] \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
         -buffer_name $name -net_name ${name}_net
       puts [format "  %s: %d loads from %.0f um on, beside %s" $name [llength $beyond] \
