@@ -213,18 +213,53 @@ views: $(VIEWS_ODB)
 	@mkdir -p $(VIEWS_DIR)
 	VIEWS_ODB=$(VIEWS_ODB) VIEWS_DIR=$(VIEWS_DIR) $(MEASURE) $(OPENROAD) flow/scripts/views.tcl \
 	  > $(VIEWS_DIR)/views.log 2>&1 || (tail -n 20 $(VIEWS_DIR)/views.log; exit 1)
+	@grep "^flat_spef: " $(VIEWS_DIR)/views.log
 	@tail -n 9 $(VIEWS_DIR)/views.log
 
+# A copy of the views, parasitics linked and the rest copied, in $(1)
+define views_copy
+	mkdir -p $(1)
+	for view in $(VIEWS_DIR)/meadowfoam*; do \
+	  case $$view in *.spef) ln -s $$(realpath $$view) $(1)/ ;; *) cp $$view $(1)/ ;; esac; \
+	done
+endef
+
+# SPEF as the views were written before, with the divider "/" declared and
+# every slash in a name bare. OpenSTA still finds those names in the
+# database, so a reader session is shown failing on the second copy, where
+# "/" is declared over the escaped names: the reader then looks for flat
+# names that the hierarchical database does not hold (STA-1648, STA-1650).
+OLD_DIVIDER   := sed -e 's/^\*DIVIDER |$$/*DIVIDER \//' -e 's|\\/|/|g'
+SLASH_DIVIDER := sed -e 's/^\*DIVIDER |$$/*DIVIDER \//'
+SPEF_MISSED    = grep -E "^flat_spef: $(1), [0-9]+ nets, [0-9]+ reader warnings \([1-9][0-9]* STA-1648 or STA-1650\)" $(2)
+SPEF_REFUSED   = grep -E "flat_spef: [0-9]+ faults in $(1)$$" $(2)
+
 # The check must fail on a copy of the views whose abstract lost the pin
-# s_axis_tlast, and name that pin.
+# s_axis_tlast, and name that pin, and on a copy whose slow parasitics have
+# the old divider. The timing model session of that corner must stop on "/"
+# declared over the escaped names.
 views-fault:
 	rm -rf $(VIEWS_DIR)/fault
-	mkdir -p $(VIEWS_DIR)/fault
-	cp $(VIEWS_DIR)/meadowfoam* $(VIEWS_DIR)/fault/
-	sed -i '/^  PIN s_axis_tlast$$/,/^  END s_axis_tlast$$/d' $(VIEWS_DIR)/fault/meadowfoam.lef
-	! VIEWS_CHECK_ONLY=1 VIEWS_DIR=$(VIEWS_DIR)/fault $(OPENROAD) flow/scripts/views.tcl > $(VIEWS_DIR)/fault/check.log 2>&1
-	grep -x "views: meadowfoam.lef has no pin s_axis_tlast" $(VIEWS_DIR)/fault/check.log
-	grep -x "views: FAIL, 1 failures in $(VIEWS_DIR)/fault" $(VIEWS_DIR)/fault/check.log
+	$(call views_copy,$(VIEWS_DIR)/fault/lef)
+	sed -i '/^  PIN s_axis_tlast$$/,/^  END s_axis_tlast$$/d' $(VIEWS_DIR)/fault/lef/meadowfoam.lef
+	! VIEWS_CHECK_ONLY=1 VIEWS_DIR=$(VIEWS_DIR)/fault/lef $(OPENROAD) flow/scripts/views.tcl > $(VIEWS_DIR)/fault/lef/check.log 2>&1
+	grep -x "views: meadowfoam.lef has no pin s_axis_tlast" $(VIEWS_DIR)/fault/lef/check.log
+	grep -x "views: FAIL, 1 failures in $(VIEWS_DIR)/fault/lef" $(VIEWS_DIR)/fault/lef/check.log
+	$(call views_copy,$(VIEWS_DIR)/fault/spef)
+	rm $(VIEWS_DIR)/fault/spef/meadowfoam_slow.spef
+	$(OLD_DIVIDER) $(VIEWS_DIR)/meadowfoam_slow.spef > $(VIEWS_DIR)/fault/spef/meadowfoam_slow.spef
+	! VIEWS_CHECK_ONLY=1 VIEWS_DIR=$(VIEWS_DIR)/fault/spef $(OPENROAD) flow/scripts/views.tcl > $(VIEWS_DIR)/fault/spef/check.log 2>&1
+	grep -x 'views: meadowfoam_slow.spef declares the divider "/", not "|"' $(VIEWS_DIR)/fault/spef/check.log
+	grep -E "^views: meadowfoam_slow.spef has [0-9]+ lines with a slash that is not escaped$$" $(VIEWS_DIR)/fault/spef/check.log
+	grep -E "^views: FAIL, [0-9]+ failures in $(VIEWS_DIR)/fault/spef$$" $(VIEWS_DIR)/fault/spef/check.log
+	$(call views_copy,$(VIEWS_DIR)/fault/declared)
+	rm $(VIEWS_DIR)/fault/declared/meadowfoam_slow.spef
+	$(SLASH_DIVIDER) $(VIEWS_DIR)/meadowfoam_slow.spef > $(VIEWS_DIR)/fault/declared/meadowfoam_slow.spef
+	! VIEWS_ODB=$(VIEWS_ODB) VIEWS_DIR=$(VIEWS_DIR)/fault/declared VIEWS_CORNER=slow $(OPENROAD) flow/scripts/timing_model.tcl \
+	  > $(VIEWS_DIR)/fault/declared/timing_model.log 2>&1
+	$(call SPEF_MISSED,meadowfoam_slow.spef,$(VIEWS_DIR)/fault/declared/timing_model.log)
+	$(call SPEF_REFUSED,meadowfoam_slow.spef,$(VIEWS_DIR)/fault/declared/timing_model.log)
+	! test -e $(VIEWS_DIR)/fault/declared/meadowfoam_slow.lib
 
 # -----------------------------------------------------------------------------
 # Picture and checks

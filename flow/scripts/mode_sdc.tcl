@@ -24,8 +24,9 @@ if {![dict exists $mode_files $mode]} {
 }
 
 source flow/scripts/corner_liberty.tcl
+source flow/scripts/flat_spef.tcl
 read_db $env(VIEWS_ODB)
-read_spef $views_dir/meadowfoam_$corner.spef
+read_flat_spef $views_dir/meadowfoam_$corner.spef
 
 # The clock files come first; the clocks are propagated before the mode and
 # port files are read.

@@ -11,13 +11,14 @@ set views_dir $env(VIEWS_DIR)
 # -----------------------------------------------------------------------------
 
 source flow/scripts/corner_liberty.tcl
+source flow/scripts/flat_spef.tcl
 
 # -----------------------------------------------------------------------------
 # Design and parasitics
 # -----------------------------------------------------------------------------
 
 read_db $env(VIEWS_ODB)
-read_spef $views_dir/meadowfoam_$corner.spef
+read_flat_spef $views_dir/meadowfoam_$corner.spef
 
 # -----------------------------------------------------------------------------
 # Functional constraints
@@ -51,6 +52,13 @@ read_sdc constraints/crossings.sdc
 # -----------------------------------------------------------------------------
 # Model
 # -----------------------------------------------------------------------------
+
+# With several corners loaded the fast model took the slow corner's
+# clock-to-output, which hides hold misses at the top, so the session must
+# hold this corner alone.
+if {[llength [get_scenes]] != 1} {
+  error "timing_model: [llength [get_scenes]] corners loaded, the model of $corner needs its own session"
+}
 
 report_worst_slack -max
 report_worst_slack -min

@@ -17,6 +17,8 @@ foreach corner $corners {
   }
 }
 
+source flow/scripts/flat_spef.tcl
+
 # Layers that the abstract obstructs. Signals use Metal1 to Metal5 and the
 # grid Metal5 and TopMetal1, and TopMetal2 stays free for the chip.
 set block_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
@@ -73,9 +75,43 @@ proc lef_contents {path} {
   return [list $pins [lsort -unique $layers]]
 }
 
+# Each corner's parasitics read with the logical netlist and that corner's
+# Liberty alone, as a tool that has no database reads them. Returns the
+# failures.
+proc netlist_annotation {corner} {
+  global views_dir
+  set script [join [list \
+    "set corner $corner" \
+    "source flow/scripts/corner_liberty.tcl" \
+    "read_verilog $views_dir/meadowfoam.v" \
+    "link_design meadowfoam" \
+    "read_spef $views_dir/meadowfoam_$corner.spef" \
+    "report_parasitic_annotation"] \n]
+  if {[catch {exec sta -no_init -no_splash << $script 2>@1} output]} {
+    return [list "sta did not read meadowfoam_$corner.spef: [lindex [split $output \n] end]"]
+  }
+
+  set failures {}
+  foreach line [regexp -all -inline -line {^Error.*$} $output] {
+    lappend failures "sta on meadowfoam_$corner.spef: $line"
+  }
+  set warnings [regexp -all -line {^Warning} $output]
+  if {$warnings > 0} {
+    lappend failures "sta gave $warnings warnings on meadowfoam_$corner.spef with meadowfoam.v"
+  }
+  if {![regexp -line {^Found (\d+) unannotated drivers\.$} $output -> unannotated]
+      || ![regexp -line {^Found (\d+) partially unannotated drivers\.$} $output -> partial]} {
+    lappend failures "sta gave no annotation report on meadowfoam_$corner.spef"
+  } elseif {$unannotated > 0 || $partial > 0} {
+    lappend failures "sta left $unannotated drivers of meadowfoam.v without parasitics and $partial with some loads without them, from meadowfoam_$corner.spef"
+  }
+  return $failures
+}
+
 # Every view present and not empty, each mode's constraints with clocks and
-# port budgets, and every port of the netlist in the abstract and in each
-# timing model. Returns the number of failures.
+# port budgets, every port of the netlist in the abstract and in each timing
+# model, and parasitics that a reader without the database annotates in
+# full. Returns the number of failures.
 proc check_views {} {
   global views views_dir corners block_layers
   set failures {}
@@ -152,6 +188,12 @@ proc check_views {} {
         }
       }
     }
+
+    # Parasitics
+    foreach corner $corners {
+      lappend failures {*}[spef_name_faults $views_dir/meadowfoam_$corner.spef]
+      lappend failures {*}[netlist_annotation $corner]
+    }
   }
 
   foreach failure $failures {
@@ -160,7 +202,7 @@ proc check_views {} {
   if {[llength $failures]} {
     puts "views: FAIL, [llength $failures] failures in $views_dir"
   } else {
-    puts "views: [llength $views] views in $views_dir, every port in the netlist, abstract and timing models"
+    puts "views: [llength $views] views in $views_dir, every port in the netlist, abstract and timing models, every driver annotated"
   }
   return [llength $failures]
 }
@@ -262,7 +304,7 @@ timed spef {
   foreach corner $corners {
     set scale [dict get $capacitance_scale $corner]
     adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
-    write_spef $views_dir/meadowfoam_$corner.spef
+    write_flat_spef $views_dir/meadowfoam_$corner.spef
     if {![file exists $views_dir/meadowfoam_$corner.spef]} {
       error "no parasitics written, $odb_file has no routed wires"
     }

@@ -414,10 +414,11 @@ tool versions were not tried.
 ## Tools
 
 The flow needs the machine's installed tools: the `signoff` command (the
-project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys
-with `read_slang`, Verilator, KLayout with its Python module in
-`$PYTHON_EXE`, and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`. Only
-SIGNOFF PASS from `signoff run signoff/meadowfoam.toml` counts as signed off.
+project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD and
+OpenSTA (`sta`), Yosys with `read_slang`, Verilator, KLayout with its Python
+module in `$PYTHON_EXE`, and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
+Only SIGNOFF PASS from `signoff run signoff/meadowfoam.toml` counts as signed
+off.
 
 ## Use
 
