@@ -510,13 +510,19 @@ clock-pair-skew: $(CLOCK_ODB)
 	@for mode in func bist; do for corner in slow typ fast; do \
 	  CLOCK_PAIR_ODB=$(CLOCK_ODB) CLOCK_PAIR_MODE=$$mode CLOCK_PAIR_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) \
 	    $(OWN_ROAD) scripts/clock_pair_skew.tcl > $(CLOCK_PAIR_DIR)/$${mode}_$${corner}.log 2>&1; \
-	  grep "^clock_pair_skew:" $(CLOCK_PAIR_DIR)/$${mode}_$${corner}.log; \
+	  grep "^clock_pair_skew:\|^flat_spef:" $(CLOCK_PAIR_DIR)/$${mode}_$${corner}.log; \
 	  grep -q "^clock_pair_skew: $$mode $$corner axil_aclk may lag clk by" $(CLOCK_PAIR_DIR)/$${mode}_$${corner}.log || exit 1; \
 	done; done
 
-# Without the views' parasitics the report must stop, not print a bound.
+# Without the views' parasitics the report must stop, not print a bound, and
+# so must it where the slow parasitics declare "/" over their escaped names.
 clock-pair-skew-fault: $(CLOCK_ODB)
 	! $(MAKE) --no-print-directory clock-pair-skew VIEWS_DIR=$(CLOCK_PAIR_DIR)/no_views CLOCK_PAIR_DIR=$(CLOCK_PAIR_DIR)/fault
+	@mkdir -p $(CLOCK_PAIR_DIR)/declared
+	$(SLASH_DIVIDER) $(VIEWS_DIR)/meadowfoam_slow.spef > $(CLOCK_PAIR_DIR)/declared/meadowfoam_slow.spef
+	! $(MAKE) --no-print-directory clock-pair-skew VIEWS_DIR=$(CLOCK_PAIR_DIR)/declared CLOCK_PAIR_DIR=$(CLOCK_PAIR_DIR)/fault_declared
+	$(call SPEF_MISSED,meadowfoam_slow.spef,$(CLOCK_PAIR_DIR)/fault_declared/func_slow.log)
+	! grep "^clock_pair_skew: func slow axil_aclk may lag" $(CLOCK_PAIR_DIR)/fault_declared/func_slow.log
 
 # Every mode and corner must allow axil_aclk at least 0.25 ns of lag and of
 # lead on clk, from the logs of make clock-pair-skew.

@@ -14,7 +14,8 @@
 # already include the SDC's clock uncertainty.
 #
 # It stops with an error where a direction has no path, so a missing
-# crossing is never read as unlimited skew.
+# crossing is never read as unlimited skew, and where the parasitics leave a
+# net unannotated, since a clock leaf without them moves the bounds.
 
 set corner    $env(CLOCK_PAIR_CORNER)
 set mode      $env(CLOCK_PAIR_MODE)
@@ -26,8 +27,9 @@ if {$mode ni {func bist}} {
 }
 
 source flow/scripts/corner_liberty.tcl
+source flow/scripts/flat_spef.tcl
 read_db $odb_file
-read_spef $views_dir/meadowfoam_$corner.spef
+read_flat_spef $views_dir/meadowfoam_$corner.spef
 
 read_sdc constraints/clocks_func.sdc
 set_propagated_clock [all_clocks]
