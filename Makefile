@@ -730,7 +730,8 @@ FILL_DRC         := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
 FILL_DRC_THREADS ?= 4
 FILL_LIBRARY     := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
 
-.PHONY: metal-fill metal-fill-cells-fault check-metal-fill check-metal-fill-fault metal-fill-timing metal-fill-timing-fault
+.PHONY: metal-fill metal-fill-cells-fault metal-fill-spef-fault check-metal-fill check-metal-fill-fault
+.PHONY: metal-fill-timing metal-fill-timing-fault metal-fill-timing-spef-fault
 .PHONY: metal-fill-drc metal-fill-drc-judge metal-fill-drc-fault
 
 # About 7 minutes: the unfilled block's parasitics and the guarded nets of
@@ -748,7 +749,7 @@ metal-fill:
 	  pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || exit 1; done
-	@grep -h "^metal_fill_nets: " $(FILL_DIR)/nets_*.log
+	@grep -h "^flat_spef: \|^metal_fill_nets: " $(FILL_DIR)/nets_*.log
 	$(PYTHON_EXE) scripts/metal_fill_cells.py $(FILL_GDS) $(FILL_LIBRARY) $(FILL_DIR)/decaps.txt
 	FILL_ODB=$(FILL_ODB) FILL_SWAPS=$(FILL_DIR)/decaps.txt FILL_OUT=$(FILL_DIR) \
 	  $(FILL_ROAD) -threads 4 scripts/metal_fill_cells.tcl > $(FILL_DIR)/cells.log 2>&1 \
@@ -775,6 +776,22 @@ metal-fill-cells-fault:
 	! FILL_ODB=$(FILL_ODB) FILL_SWAPS=$(FILL_DIR)/fault/decaps.txt FILL_OUT=$(FILL_DIR)/fault \
 	  $(FILL_ROAD) -threads 4 scripts/metal_fill_cells.tcl > $(FILL_DIR)/fault/cells.log 2>&1
 	grep -E "metal_fill_cells: no sg13g2_fill_[48] at \([0-9.]+, [0-9.]+\) um in the database" $(FILL_DIR)/fault/cells.log
+
+# The guarded nets of func must not be drawn from a copy of the unfilled
+# parasitics with the old divider, nor from one that declares "/" over the
+# escaped names (after make metal-fill).
+metal-fill-spef-fault:
+	@mkdir -p $(FILL_DIR)/fault
+	for copy in old declared; do \
+	  case $$copy in old) $(OLD_DIVIDER) ;; declared) $(SLASH_DIVIDER) ;; esac \
+	    $(FILL_DIR)/unfilled_slow.spef > $(FILL_DIR)/fault/unfilled_slow.spef; \
+	  ! FILL_MODE=func FILL_ODB=$(FILL_ODB) FILL_SPEF=$(FILL_DIR)/fault/unfilled_slow.spef \
+	    FILL_GUARD_NS=$(FILL_GUARD_NS) FILL_NETS=$(FILL_DIR)/fault/nets_func_$$copy.txt \
+	    $(FILL_ROAD) -threads 1 scripts/metal_fill_nets.tcl > $(FILL_DIR)/fault/nets_func_$$copy.log 2>&1 || exit 1; \
+	done
+	$(call SPEF_REFUSED,unfilled_slow.spef,$(FILL_DIR)/fault/nets_func_old.log)
+	$(call SPEF_MISSED,unfilled_slow.spef,$(FILL_DIR)/fault/nets_func_declared.log)
+	$(call SPEF_REFUSED,unfilled_slow.spef,$(FILL_DIR)/fault/nets_func_declared.log)
 
 # Every density minimum and maximum of the kit, Activ and GatPoly among them,
 # over the block and in every 800 um window, on the filled GDS (up to 4
@@ -809,6 +826,17 @@ metal-fill-timing-fault:
 	  --judge --hold-budget 0.0005 > $(FILL_DIR)/timing_fault.log 2>&1
 	grep -E "^metal_fill_estimate: (func|shift|bist) hold at the fast corner loses 0\.[0-9]+ ns at .*, over the budget of 0\.0005 ns$$" $(FILL_DIR)/timing_fault.log
 	grep -x "metal_fill_estimate: FAIL" $(FILL_DIR)/timing_fault.log
+
+# A session on a copy of the filled fast parasitics that declares "/" over
+# the escaped names must stop (after make metal-fill-timing).
+metal-fill-timing-spef-fault:
+	@mkdir -p $(FILL_DIR)/fault
+	$(SLASH_DIVIDER) $(FILL_DIR)/timing/filled_fast.spef > $(FILL_DIR)/fault/filled_fast.spef
+	! FILL_MODE=func FILL_CORNER=fast FILL_ODB=$(FILL_DIR)/meadowfoam.odb FILL_SPEF=$(FILL_DIR)/fault/filled_fast.spef \
+	  FILL_ENDPOINTS=1 $(FILL_ROAD) -threads 1 scripts/metal_fill_timing.tcl > $(FILL_DIR)/fault/timing_func_fast.log 2>&1
+	$(call SPEF_MISSED,filled_fast.spef,$(FILL_DIR)/fault/timing_func_fast.log)
+	$(call SPEF_REFUSED,filled_fast.spef,$(FILL_DIR)/fault/timing_func_fast.log)
+	! grep "^metal_fill_timing: " $(FILL_DIR)/fault/timing_func_fast.log
 
 # The kit's DRC and density decks on the filled GDS, about 50 minutes on 4
 # threads. Only the listed rules may be reported, none of them the fill's:

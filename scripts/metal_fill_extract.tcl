@@ -9,6 +9,7 @@
 # method. The caller sets FILL_ODB, FILL_BOXES and FILL_SPEF (a prefix).
 
 source flow/scripts/load.tcl
+source flow/scripts/flat_spef.tcl
 set_thread_count 4
 read_db $env(FILL_ODB)
 
@@ -72,6 +73,6 @@ puts "metal_fill_extract: $count fill shapes"
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 adjust_rc -res_factor 1.0 -cc_factor 1.12 -gndc_factor 1.12
-write_spef $env(FILL_SPEF)_slow.spef
+write_flat_spef $env(FILL_SPEF)_slow.spef
 adjust_rc -res_factor 1.0 -cc_factor 0.88 -gndc_factor 0.88
-write_spef $env(FILL_SPEF)_fast.spef
+write_flat_spef $env(FILL_SPEF)_fast.spef

@@ -21,9 +21,10 @@ if {![dict exists $mode_files $mode]} {
 }
 
 source flow/scripts/corner_liberty.tcl
+source flow/scripts/flat_spef.tcl
 set_thread_count 1
 read_db $env(FILL_ODB)
-read_spef $env(FILL_SPEF)
+read_flat_spef $env(FILL_SPEF)
 
 set files [dict get $mode_files $mode]
 read_sdc constraints/[lindex $files 0].sdc
