@@ -231,7 +231,7 @@ endef
 # names that the hierarchical database does not hold (STA-1648, STA-1650).
 OLD_DIVIDER   := sed -e 's/^\*DIVIDER |$$/*DIVIDER \//' -e 's|\\/|/|g'
 SLASH_DIVIDER := sed -e 's/^\*DIVIDER |$$/*DIVIDER \//'
-SPEF_MISSED    = grep -E "^flat_spef: $(1), [0-9]+ nets, [0-9]+ reader warnings \([1-9][0-9]* STA-1648 or STA-1650\)" $(2)
+SPEF_MISSED    = grep -E "^flat_spef: $(1), [0-9]+ nets,( at least)? [0-9]+ reader warnings \([1-9][0-9]* STA-1648 or STA-1650\)" $(2)
 SPEF_REFUSED   = grep -E "flat_spef: [0-9]+ faults in $(1)$$" $(2)
 
 # The check must fail on a copy of the views whose abstract lost the pin
@@ -253,7 +253,7 @@ views-fault:
 	grep -E "^views: meadowfoam_slow.spef has [0-9]+ lines with a slash that is not escaped$$" $(VIEWS_DIR)/fault/spef/check.log
 	grep -E "^views: FAIL, [0-9]+ failures in $(VIEWS_DIR)/fault/spef$$" $(VIEWS_DIR)/fault/spef/check.log
 	$(call views_copy,$(VIEWS_DIR)/fault/declared)
-	rm $(VIEWS_DIR)/fault/declared/meadowfoam_slow.spef
+	rm $(VIEWS_DIR)/fault/declared/meadowfoam_slow.spef $(VIEWS_DIR)/fault/declared/meadowfoam_slow.lib
 	$(SLASH_DIVIDER) $(VIEWS_DIR)/meadowfoam_slow.spef > $(VIEWS_DIR)/fault/declared/meadowfoam_slow.spef
 	! VIEWS_ODB=$(VIEWS_ODB) VIEWS_DIR=$(VIEWS_DIR)/fault/declared VIEWS_CORNER=slow $(OPENROAD) flow/scripts/timing_model.tcl \
 	  > $(VIEWS_DIR)/fault/declared/timing_model.log 2>&1

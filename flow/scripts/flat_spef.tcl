@@ -72,12 +72,77 @@ proc write_flat_spef {path} {
 }
 
 # -----------------------------------------------------------------------------
+# Annotation
+# -----------------------------------------------------------------------------
+
+# Loads on the net of a driver pin or input port
+proc driver_loads {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set port [get_ports -quiet $name]
+    if {$port eq ""} {
+      error "flat_spef: driver $name of the annotation report not found"
+    }
+    set pin [sta::get_port_pin $port]
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net in {"" NULL}} {
+    return 0
+  }
+  set loads [llength [get_pins -quiet -of_objects $net -filter "direction==input"]]
+  incr loads [llength [get_ports -quiet -of_objects $net -filter "direction==output"]]
+  return $loads
+}
+
+# Drivers without parasitics, those of them that have a load, and drivers
+# with a load without them, from report_parasitic_annotation. A driver
+# without a load (an unused input port, a tree stage's dummy load) has
+# nothing to annotate. Works in openroad and in sta.
+proc annotation_misses {} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set report [sta::redirect_string_end]
+  if {![regexp -line {^Found (\d+) unannotated drivers\.$} $report -> unannotated_count]
+      || ![regexp -line {^Found (\d+) partially unannotated drivers\.$} $report -> partial_count]} {
+    error "flat_spef: annotation report not understood: [string range $report 0 400]"
+  }
+
+  set unannotated {}
+  set partial     {}
+  set section     ""
+  foreach line [split $report \n] {
+    if {[regexp {^Found \d+ (unannotated|partially)} $line -> section]} {
+      continue
+    }
+    if {![regexp {^ (\S.*)$} $line -> name]} {
+      continue
+    }
+    if {$section eq "unannotated"} {
+      lappend unannotated $name
+    } else {
+      lappend partial $name
+    }
+  }
+  if {[llength $unannotated] != $unannotated_count || [llength $partial] != $partial_count} {
+    error "flat_spef: annotation report lists [llength $unannotated] and [llength $partial] drivers, counts $unannotated_count and $partial_count"
+  }
+
+  set loaded {}
+  foreach name $unannotated {
+    if {[driver_loads $name] > 0} {
+      lappend loaded $name
+    }
+  }
+  return [list $unannotated $loaded $partial]
+}
+
+# -----------------------------------------------------------------------------
 # Reader
 # -----------------------------------------------------------------------------
 
 # Reads the file into the current session and stops on any reader warning,
-# any driver left without parasitics, or a file whose names a reader could
-# take for a hierarchy. The arguments go to read_spef.
+# any loaded driver left without parasitics, or a file whose names a reader
+# could take for a hierarchy. The arguments go to read_spef.
 proc read_flat_spef {path args} {
   set name [file tail $path]
   if {![file isfile $path]} {
@@ -87,27 +152,24 @@ proc read_flat_spef {path args} {
   utl::teeStringBegin
   read_spef {*}$args $path
   set read_log [utl::teeStringEnd]
-  set warnings [regexp -all -line {^\[WARNING STA-16\d\d\]} $read_log]
-  set missing  [regexp -all -line {^\[WARNING STA-16(48|50)\]} $read_log]
+  set warnings [regexp -all -line {^\[WARNING STA-16\d\d\] (?!message limit)} $read_log]
+  set missing  [regexp -all -line {^\[WARNING STA-16(48|50)\] (?!message limit)} $read_log]
+  set capped   [expr {[regexp -line {^\[WARNING STA-16\d\d\] message limit} $read_log] ? " at least" : ""}]
 
-  sta::redirect_string_begin
-  report_parasitic_annotation -report_unannotated
-  set report [sta::redirect_string_end]
-  if {![regexp -line {^Found (\d+) unannotated drivers\.$} $report -> unannotated]
-      || ![regexp -line {^Found (\d+) partially unannotated drivers\.$} $report -> partial]} {
-    error "flat_spef: annotation report of $name not understood: $report"
-  }
+  lassign [annotation_misses] unannotated loaded partial
   set nets [spef_body_count $path {^\*D_NET }]
+  puts [format "flat_spef: %s, %d nets,%s %d reader warnings (%d STA-1648 or STA-1650), %d drivers unannotated (%d with a load), %d partly" \
+    $name $nets $capped $warnings $missing [llength $unannotated] [llength $loaded] [llength $partial]]
 
-  puts [format "flat_spef: %s, %d nets, %d reader warnings (%d STA-1648 or STA-1650), %d drivers unannotated, %d partly" \
-    $name $nets $warnings $missing $unannotated $partial]
   set faults [spef_name_faults $path]
   if {$warnings > 0} {
-    lappend faults "the reader gave $warnings warnings on $name"
+    lappend faults "the reader gave$capped $warnings warnings on $name"
   }
-  if {$unannotated > 0 || $partial > 0} {
-    puts [join [lrange [split [string trim $report] \n] 0 20] \n]
-    lappend faults "$unannotated drivers without parasitics and $partial with some loads without them"
+  if {[llength $loaded] > 0 || [llength $partial] > 0} {
+    foreach driver [lrange [concat $loaded $partial] 0 9] {
+      puts "flat_spef: not annotated at $driver"
+    }
+    lappend faults "[llength $loaded] loaded drivers without parasitics and [llength $partial] with some loads without them"
   }
   foreach fault $faults {
     puts "flat_spef: $fault"

@@ -80,30 +80,34 @@ proc lef_contents {path} {
 # failures.
 proc netlist_annotation {corner} {
   global views_dir
+  set spef meadowfoam_$corner.spef
   set script [join [list \
     "set corner $corner" \
     "source flow/scripts/corner_liberty.tcl" \
+    "source flow/scripts/flat_spef.tcl" \
     "read_verilog $views_dir/meadowfoam.v" \
     "link_design meadowfoam" \
-    "read_spef $views_dir/meadowfoam_$corner.spef" \
-    "report_parasitic_annotation"] \n]
+    "read_spef $views_dir/$spef" \
+    {lassign [annotation_misses] unannotated loaded partial} \
+    {puts "annotation: [llength $unannotated] [llength $loaded] [llength $partial]"}] \n]
   if {[catch {exec sta -no_init -no_splash << $script 2>@1} output]} {
-    return [list "sta did not read meadowfoam_$corner.spef: [lindex [split $output \n] end]"]
+    return [list "sta did not read $spef: [lindex [split $output \n] end]"]
   }
 
   set failures {}
   foreach line [regexp -all -inline -line {^Error.*$} $output] {
-    lappend failures "sta on meadowfoam_$corner.spef: $line"
+    lappend failures "sta on $spef: $line"
   }
   set warnings [regexp -all -line {^Warning} $output]
   if {$warnings > 0} {
-    lappend failures "sta gave $warnings warnings on meadowfoam_$corner.spef with meadowfoam.v"
+    lappend failures "sta gave $warnings warnings on $spef with meadowfoam.v"
   }
-  if {![regexp -line {^Found (\d+) unannotated drivers\.$} $output -> unannotated]
-      || ![regexp -line {^Found (\d+) partially unannotated drivers\.$} $output -> partial]} {
-    lappend failures "sta gave no annotation report on meadowfoam_$corner.spef"
-  } elseif {$unannotated > 0 || $partial > 0} {
-    lappend failures "sta left $unannotated drivers of meadowfoam.v without parasitics and $partial with some loads without them, from meadowfoam_$corner.spef"
+  if {![regexp -line {^annotation: (\d+) (\d+) (\d+)$} $output -> unannotated loaded partial]} {
+    lappend failures "sta gave no annotation report on $spef"
+  } elseif {$loaded > 0 || $partial > 0} {
+    lappend failures "sta left $loaded loaded drivers of meadowfoam.v without parasitics and $partial with some loads without them, from $spef"
+  } else {
+    puts "views: $spef with meadowfoam.v in sta, $unannotated drivers unannotated, none with a load"
   }
   return $failures
 }
@@ -202,7 +206,7 @@ proc check_views {} {
   if {[llength $failures]} {
     puts "views: FAIL, [llength $failures] failures in $views_dir"
   } else {
-    puts "views: [llength $views] views in $views_dir, every port in the netlist, abstract and timing models, every driver annotated"
+    puts "views: [llength $views] views in $views_dir, every port in the netlist, abstract and timing models, every loaded driver annotated"
   }
   return [llength $failures]
 }
