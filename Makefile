@@ -782,16 +782,16 @@ metal-fill-cells-fault:
 # escaped names (after make metal-fill).
 metal-fill-spef-fault:
 	@mkdir -p $(FILL_DIR)/fault
+	$(OLD_DIVIDER) $(FILL_DIR)/unfilled_slow.spef > $(FILL_DIR)/fault/old_slow.spef
+	$(SLASH_DIVIDER) $(FILL_DIR)/unfilled_slow.spef > $(FILL_DIR)/fault/declared_slow.spef
 	for copy in old declared; do \
-	  case $$copy in old) $(OLD_DIVIDER) ;; declared) $(SLASH_DIVIDER) ;; esac \
-	    $(FILL_DIR)/unfilled_slow.spef > $(FILL_DIR)/fault/unfilled_slow.spef; \
-	  ! FILL_MODE=func FILL_ODB=$(FILL_ODB) FILL_SPEF=$(FILL_DIR)/fault/unfilled_slow.spef \
+	  ! FILL_MODE=func FILL_ODB=$(FILL_ODB) FILL_SPEF=$(FILL_DIR)/fault/$${copy}_slow.spef \
 	    FILL_GUARD_NS=$(FILL_GUARD_NS) FILL_NETS=$(FILL_DIR)/fault/nets_func_$$copy.txt \
 	    $(FILL_ROAD) -threads 1 scripts/metal_fill_nets.tcl > $(FILL_DIR)/fault/nets_func_$$copy.log 2>&1 || exit 1; \
 	done
-	$(call SPEF_REFUSED,unfilled_slow.spef,$(FILL_DIR)/fault/nets_func_old.log)
-	$(call SPEF_MISSED,unfilled_slow.spef,$(FILL_DIR)/fault/nets_func_declared.log)
-	$(call SPEF_REFUSED,unfilled_slow.spef,$(FILL_DIR)/fault/nets_func_declared.log)
+	$(call SPEF_REFUSED,old_slow.spef,$(FILL_DIR)/fault/nets_func_old.log)
+	$(call SPEF_MISSED,declared_slow.spef,$(FILL_DIR)/fault/nets_func_declared.log)
+	$(call SPEF_REFUSED,declared_slow.spef,$(FILL_DIR)/fault/nets_func_declared.log)
 
 # Every density minimum and maximum of the kit, Activ and GatPoly among them,
 # over the block and in every 800 um window, on the filled GDS (up to 4
