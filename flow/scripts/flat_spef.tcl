@@ -5,15 +5,16 @@
 
 # The hand-off netlist is flat, so every slash in a name is part of that name,
 # and the tree stage also names buffers and nets after a gated net
-# (clkbuf_leaf_56_u_raw_linebuf/macro_clk_regs). write_spef declares "/" and
-# leaves most of those slashes bare, and a reader then takes them for a
-# hierarchy: OpenSTA found no instance (STA-1648) or net (STA-1650) and left
-# the net without parasitics. Every slash in a name is therefore escaped, as
-# the SPEF standard asks for any special character in a name, and the file
-# declares "|", which no name contains. OpenSTA drops the escape in front of a
-# character other than the divider, so it still finds the names of the
-# hierarchical database, and finds a name that the database holds escaped by
-# escaping it again.
+# (clkbuf_leaf_0_u_color_recon/gated_clk). write_spef declares "/" and escapes
+# only the slashes that the database holds escaped, so a reader that follows
+# the standard takes the others for a hierarchy that the netlist lacks. On
+# release 1.2's database OpenSTA found no instance (STA-1648) or net
+# (STA-1650) for such names and left their nets without parasitics. Every
+# slash in a name is therefore escaped, and the file declares "|", which no
+# name contains. OpenSTA drops the escape in front of a character other than
+# the divider, so it still finds the names of the hierarchical database, and
+# escapes a slash again where the database holds it escaped. The session's
+# divider must stay "/": set to "|", the tree stage's names are not found.
 
 set spef_header {^\*(SPEF|DESIGN|DATE|VENDOR|PROGRAM|VERSION|DESIGN_FLOW|DIVIDER|DELIMITER|BUS_DELIMITER|[TCRL]_UNIT) }
 
