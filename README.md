@@ -436,7 +436,7 @@ off.
 | `make change-image` | picture of the metal and vias that differ from a base release's GDS in `build/base/` |
 | `make metal-fill`, `make check-metal-fill` | the block's own fill in `build/fill/`: filler cells swapped for the kit's decap cells in a copy of the database up to 36% Activ (`scripts/metal_fill_cells.py`, `.tcl`), that database streamed, and Activ fill outside every cell with metal fill on Metal1 to Metal4 and TopMetal1 in the top cell, kept 2 um from clock wires and clear of nets under 0.6 ns of setup slack (383 s on 4 threads, trial D5); then every density minimum and maximum of the kit, Activ and GatPoly included, over the block and in every 800 um window. `check-metal-fill-fault` runs the check on the routed GDS and must fail on AFil.g among others, `metal-fill-cells-fault` must stop on a filler cell named one site away (integration notes, section 14), and `metal-fill-spef-fault` must stop the guarded nets' session on a copy of the unfilled SPEF with the old divider |
 | `make metal-fill-timing`, `make metal-fill-drc` | the worst paths of each mode at the slow and fast corners without and with the fill drawn as a grounded net, failing on negative slack with fill or on more than 0.010 ns of hold lost at a listed endpoint (`metal-fill-timing-fault` must fail, and `metal-fill-timing-spef-fault` must stop a session on a copy of the filled SPEF with the old divider), and the kit's DRC on the filled GDS (about 45 minutes), which fails on any rule outside those listed; `metal-fill-drc-fault` judges a log with a fill spacing error and must fail |
-| `make views` | hand-off views in `build/views/`: netlists, LEF abstract, SPEF, Liberty and the SDC of each mode at the slow, typical and fast corners, each corner in a session of its own. The netlist is flat and the tree stage names buffers after gated nets, so each SPEF declares the divider `\|` and escapes every slash in a name (`flow/scripts/flat_spef.tcl`). The sessions that read it for the SDC and Liberty, and those of `make clock-pair-skew` and the fill targets, stop on a reader warning or a driver without parasitics, and the check also reads each SPEF with the logical netlist alone in OpenSTA. `views-fault` must fail on a copy whose abstract lost a pin, and the check and the timing model session on a copy whose slow SPEF has the old divider `/` |
+| `make views` | hand-off views in `build/views/`: netlists, LEF abstract, SPEF, Liberty and the SDC of each mode at the slow, typical and fast corners, each corner in a session of its own. The netlist is flat and the tree stage names buffers after gated nets, so each SPEF declares the divider `\|` and escapes every slash in a name (`flow/scripts/flat_spef.tcl`). The sessions that read it for the SDC and Liberty, and those of `make clock-pair-skew` and the fill targets, stop on a reader warning or a driver with a load but without parasitics, and the check also reads each SPEF with the logical netlist alone in OpenSTA. `views-fault` must fail on a copy whose abstract lost a pin, and the check and the timing model session on a copy whose slow SPEF has the old divider `/` |
 | `make signoff` | everything above but the fill targets, from a clean checkout, `signoff run` and, beside it, the own scripts in six groups (the gate proof, line buffers, scan, power, clock pair window, tap currents, metal density, the placement and tree-stage repeats among them), with a verdict for each; outside CI. Release 1.2's run took 2 hours 19 minutes to the GDS and 2 hours 57 minutes in all on 15 cores (run R10); release 1.3's chain has not run end to end |
 | `make adjust-rc-report` | `flow/scripts/extract.tcl` itself on `RC_ODB` (default `build/flow/6_final.odb`) against a nominal extraction of the same database, net by net, with the capacitance ratio of its slow and fast files (1.12 and 0.88 are meant); its `-fault` variant gives it a file without nets, which must stop it |
 | `make image`, `make congestion`, `make layout-image` | placement picture, congestion map and layout picture |
