@@ -213,18 +213,53 @@ views: $(VIEWS_ODB)
 	@mkdir -p $(VIEWS_DIR)
 	VIEWS_ODB=$(VIEWS_ODB) VIEWS_DIR=$(VIEWS_DIR) $(MEASURE) $(OPENROAD) flow/scripts/views.tcl \
 	  > $(VIEWS_DIR)/views.log 2>&1 || (tail -n 20 $(VIEWS_DIR)/views.log; exit 1)
+	@grep "^flat_spef: " $(VIEWS_DIR)/views.log
 	@tail -n 9 $(VIEWS_DIR)/views.log
 
+# A copy of the views, parasitics linked and the rest copied, in $(1)
+define views_copy
+	mkdir -p $(1)
+	for view in $(VIEWS_DIR)/meadowfoam*; do \
+	  case $$view in *.spef) ln -s $$(realpath $$view) $(1)/ ;; *) cp $$view $(1)/ ;; esac; \
+	done
+endef
+
+# SPEF as the views were written before, with the divider "/" declared and
+# every slash in a name bare. OpenSTA still finds those names in the
+# database, so a reader session is shown failing on the second copy, where
+# "/" is declared over the escaped names: the reader then looks for flat
+# names that the hierarchical database does not hold (STA-1648, STA-1650).
+OLD_DIVIDER   := sed -e 's/^\*DIVIDER |$$/*DIVIDER \//' -e 's|\\/|/|g'
+SLASH_DIVIDER := sed -e 's/^\*DIVIDER |$$/*DIVIDER \//'
+SPEF_MISSED    = grep -E "^flat_spef: $(1), [0-9]+ nets,( at least)? [0-9]+ reader warnings \([1-9][0-9]* STA-1648 or STA-1650\)" $(2)
+SPEF_REFUSED   = grep -E "flat_spef: [0-9]+ faults in $(1)$$" $(2)
+
 # The check must fail on a copy of the views whose abstract lost the pin
-# s_axis_tlast, and name that pin.
+# s_axis_tlast, and name that pin, and on a copy whose slow parasitics have
+# the old divider. The timing model session of that corner must stop on "/"
+# declared over the escaped names.
 views-fault:
 	rm -rf $(VIEWS_DIR)/fault
-	mkdir -p $(VIEWS_DIR)/fault
-	cp $(VIEWS_DIR)/meadowfoam* $(VIEWS_DIR)/fault/
-	sed -i '/^  PIN s_axis_tlast$$/,/^  END s_axis_tlast$$/d' $(VIEWS_DIR)/fault/meadowfoam.lef
-	! VIEWS_CHECK_ONLY=1 VIEWS_DIR=$(VIEWS_DIR)/fault $(OPENROAD) flow/scripts/views.tcl > $(VIEWS_DIR)/fault/check.log 2>&1
-	grep -x "views: meadowfoam.lef has no pin s_axis_tlast" $(VIEWS_DIR)/fault/check.log
-	grep -x "views: FAIL, 1 failures in $(VIEWS_DIR)/fault" $(VIEWS_DIR)/fault/check.log
+	$(call views_copy,$(VIEWS_DIR)/fault/lef)
+	sed -i '/^  PIN s_axis_tlast$$/,/^  END s_axis_tlast$$/d' $(VIEWS_DIR)/fault/lef/meadowfoam.lef
+	! VIEWS_CHECK_ONLY=1 VIEWS_DIR=$(VIEWS_DIR)/fault/lef $(OPENROAD) flow/scripts/views.tcl > $(VIEWS_DIR)/fault/lef/check.log 2>&1
+	grep -x "views: meadowfoam.lef has no pin s_axis_tlast" $(VIEWS_DIR)/fault/lef/check.log
+	grep -x "views: FAIL, 1 failures in $(VIEWS_DIR)/fault/lef" $(VIEWS_DIR)/fault/lef/check.log
+	$(call views_copy,$(VIEWS_DIR)/fault/spef)
+	rm $(VIEWS_DIR)/fault/spef/meadowfoam_slow.spef
+	$(OLD_DIVIDER) $(VIEWS_DIR)/meadowfoam_slow.spef > $(VIEWS_DIR)/fault/spef/meadowfoam_slow.spef
+	! VIEWS_CHECK_ONLY=1 VIEWS_DIR=$(VIEWS_DIR)/fault/spef $(OPENROAD) flow/scripts/views.tcl > $(VIEWS_DIR)/fault/spef/check.log 2>&1
+	grep -x 'views: meadowfoam_slow.spef declares the divider "/", not "|"' $(VIEWS_DIR)/fault/spef/check.log
+	grep -E "^views: meadowfoam_slow.spef has [0-9]+ lines with a slash that is not escaped$$" $(VIEWS_DIR)/fault/spef/check.log
+	grep -E "^views: FAIL, [0-9]+ failures in $(VIEWS_DIR)/fault/spef$$" $(VIEWS_DIR)/fault/spef/check.log
+	$(call views_copy,$(VIEWS_DIR)/fault/declared)
+	rm $(VIEWS_DIR)/fault/declared/meadowfoam_slow.spef $(VIEWS_DIR)/fault/declared/meadowfoam_slow.lib
+	$(SLASH_DIVIDER) $(VIEWS_DIR)/meadowfoam_slow.spef > $(VIEWS_DIR)/fault/declared/meadowfoam_slow.spef
+	! VIEWS_ODB=$(VIEWS_ODB) VIEWS_DIR=$(VIEWS_DIR)/fault/declared VIEWS_CORNER=slow $(OPENROAD) flow/scripts/timing_model.tcl \
+	  > $(VIEWS_DIR)/fault/declared/timing_model.log 2>&1
+	$(call SPEF_MISSED,meadowfoam_slow.spef,$(VIEWS_DIR)/fault/declared/timing_model.log)
+	$(call SPEF_REFUSED,meadowfoam_slow.spef,$(VIEWS_DIR)/fault/declared/timing_model.log)
+	! test -e $(VIEWS_DIR)/fault/declared/meadowfoam_slow.lib
 
 # -----------------------------------------------------------------------------
 # Picture and checks
@@ -475,13 +510,19 @@ clock-pair-skew: $(CLOCK_ODB)
 	@for mode in func bist; do for corner in slow typ fast; do \
 	  CLOCK_PAIR_ODB=$(CLOCK_ODB) CLOCK_PAIR_MODE=$$mode CLOCK_PAIR_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) \
 	    $(OWN_ROAD) scripts/clock_pair_skew.tcl > $(CLOCK_PAIR_DIR)/$${mode}_$${corner}.log 2>&1; \
-	  grep "^clock_pair_skew:" $(CLOCK_PAIR_DIR)/$${mode}_$${corner}.log; \
+	  grep "^clock_pair_skew:\|^flat_spef:" $(CLOCK_PAIR_DIR)/$${mode}_$${corner}.log; \
 	  grep -q "^clock_pair_skew: $$mode $$corner axil_aclk may lag clk by" $(CLOCK_PAIR_DIR)/$${mode}_$${corner}.log || exit 1; \
 	done; done
 
-# Without the views' parasitics the report must stop, not print a bound.
+# Without the views' parasitics the report must stop, not print a bound, and
+# so must it where the slow parasitics declare "/" over their escaped names.
 clock-pair-skew-fault: $(CLOCK_ODB)
 	! $(MAKE) --no-print-directory clock-pair-skew VIEWS_DIR=$(CLOCK_PAIR_DIR)/no_views CLOCK_PAIR_DIR=$(CLOCK_PAIR_DIR)/fault
+	@mkdir -p $(CLOCK_PAIR_DIR)/declared
+	$(SLASH_DIVIDER) $(VIEWS_DIR)/meadowfoam_slow.spef > $(CLOCK_PAIR_DIR)/declared/meadowfoam_slow.spef
+	! $(MAKE) --no-print-directory clock-pair-skew VIEWS_DIR=$(CLOCK_PAIR_DIR)/declared CLOCK_PAIR_DIR=$(CLOCK_PAIR_DIR)/fault_declared
+	$(call SPEF_MISSED,meadowfoam_slow.spef,$(CLOCK_PAIR_DIR)/fault_declared/func_slow.log)
+	! grep "^clock_pair_skew: func slow axil_aclk may lag" $(CLOCK_PAIR_DIR)/fault_declared/func_slow.log
 
 # Every mode and corner must allow axil_aclk at least 0.25 ns of lag and of
 # lead on clk, from the logs of make clock-pair-skew.
@@ -729,7 +770,8 @@ FILL_DRC         := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
 FILL_DRC_THREADS ?= 4
 FILL_LIBRARY     := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
 
-.PHONY: metal-fill metal-fill-cells-fault check-metal-fill check-metal-fill-fault metal-fill-timing metal-fill-timing-fault
+.PHONY: metal-fill metal-fill-cells-fault metal-fill-spef-fault check-metal-fill check-metal-fill-fault
+.PHONY: metal-fill-timing metal-fill-timing-fault metal-fill-timing-spef-fault
 .PHONY: metal-fill-drc metal-fill-drc-judge metal-fill-drc-fault
 
 # About 7 minutes: the unfilled block's parasitics and the guarded nets of
@@ -747,7 +789,7 @@ metal-fill:
 	  pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || exit 1; done
-	@grep -h "^metal_fill_nets: " $(FILL_DIR)/nets_*.log
+	@grep -h "^flat_spef: \|^metal_fill_nets: " $(FILL_DIR)/nets_*.log
 	$(PYTHON_EXE) scripts/metal_fill_cells.py $(FILL_GDS) $(FILL_LIBRARY) $(FILL_DIR)/decaps.txt
 	FILL_ODB=$(FILL_ODB) FILL_SWAPS=$(FILL_DIR)/decaps.txt FILL_OUT=$(FILL_DIR) \
 	  $(FILL_ROAD) -threads 4 scripts/metal_fill_cells.tcl > $(FILL_DIR)/cells.log 2>&1 \
@@ -774,6 +816,22 @@ metal-fill-cells-fault:
 	! FILL_ODB=$(FILL_ODB) FILL_SWAPS=$(FILL_DIR)/fault/decaps.txt FILL_OUT=$(FILL_DIR)/fault \
 	  $(FILL_ROAD) -threads 4 scripts/metal_fill_cells.tcl > $(FILL_DIR)/fault/cells.log 2>&1
 	grep -E "metal_fill_cells: no sg13g2_fill_[48] at \([0-9.]+, [0-9.]+\) um in the database" $(FILL_DIR)/fault/cells.log
+
+# The guarded nets of func must not be drawn from a copy of the unfilled
+# parasitics with the old divider, nor from one that declares "/" over the
+# escaped names (after make metal-fill).
+metal-fill-spef-fault:
+	@mkdir -p $(FILL_DIR)/fault
+	$(OLD_DIVIDER) $(FILL_DIR)/unfilled_slow.spef > $(FILL_DIR)/fault/old_slow.spef
+	$(SLASH_DIVIDER) $(FILL_DIR)/unfilled_slow.spef > $(FILL_DIR)/fault/declared_slow.spef
+	for copy in old declared; do \
+	  ! FILL_MODE=func FILL_ODB=$(FILL_ODB) FILL_SPEF=$(FILL_DIR)/fault/$${copy}_slow.spef \
+	    FILL_GUARD_NS=$(FILL_GUARD_NS) FILL_NETS=$(FILL_DIR)/fault/nets_func_$$copy.txt \
+	    $(FILL_ROAD) -threads 1 scripts/metal_fill_nets.tcl > $(FILL_DIR)/fault/nets_func_$$copy.log 2>&1 || exit 1; \
+	done
+	$(call SPEF_REFUSED,old_slow.spef,$(FILL_DIR)/fault/nets_func_old.log)
+	$(call SPEF_MISSED,declared_slow.spef,$(FILL_DIR)/fault/nets_func_declared.log)
+	$(call SPEF_REFUSED,declared_slow.spef,$(FILL_DIR)/fault/nets_func_declared.log)
 
 # Every density minimum and maximum of the kit, Activ and GatPoly among them,
 # over the block and in every 800 um window, on the filled GDS (up to 4
@@ -808,6 +866,17 @@ metal-fill-timing-fault:
 	  --judge --hold-budget 0.0005 > $(FILL_DIR)/timing_fault.log 2>&1
 	grep -E "^metal_fill_estimate: (func|shift|bist) hold at the fast corner loses 0\.[0-9]+ ns at .*, over the budget of 0\.0005 ns$$" $(FILL_DIR)/timing_fault.log
 	grep -x "metal_fill_estimate: FAIL" $(FILL_DIR)/timing_fault.log
+
+# A session on a copy of the filled fast parasitics that declares "/" over
+# the escaped names must stop (after make metal-fill-timing).
+metal-fill-timing-spef-fault:
+	@mkdir -p $(FILL_DIR)/fault
+	$(SLASH_DIVIDER) $(FILL_DIR)/timing/filled_fast.spef > $(FILL_DIR)/fault/filled_fast.spef
+	! FILL_MODE=func FILL_CORNER=fast FILL_ODB=$(FILL_DIR)/meadowfoam.odb FILL_SPEF=$(FILL_DIR)/fault/filled_fast.spef \
+	  FILL_ENDPOINTS=1 $(FILL_ROAD) -threads 1 scripts/metal_fill_timing.tcl > $(FILL_DIR)/fault/timing_func_fast.log 2>&1
+	$(call SPEF_MISSED,filled_fast.spef,$(FILL_DIR)/fault/timing_func_fast.log)
+	$(call SPEF_REFUSED,filled_fast.spef,$(FILL_DIR)/fault/timing_func_fast.log)
+	! grep "^metal_fill_timing: " $(FILL_DIR)/fault/timing_func_fast.log
 
 # The kit's DRC and density decks on the filled GDS, about 50 minutes on 4
 # threads. Only the listed rules may be reported, none of them the fill's:
