@@ -97,7 +97,7 @@ $(eval $(call stage,4_cts,$(FLOW_DIR)/3_2_detail.odb,flow/scripts/cts.tcl,flow/s
 
 # The repair stages time every sign-off mode at both corners, each from its
 # own files.
-REPAIR_INPUTS := flow/scripts/eco_common.tcl flow/scripts/eco_sizing.tcl flow/scripts/route_rc.tcl \
+REPAIR_INPUTS := flow/scripts/eco_common.tcl flow/scripts/eco_sizing.tcl flow/scripts/route_rc.tcl flow/scripts/flat_spef.tcl \
   flow/scripts/repair_cells.tcl flow/scripts/extract.tcl flow/scripts/port_budgets.tcl \
   flow/scripts/corner_liberty.tcl flow/clock_pair_window.sdc $(sort $(wildcard constraints/*.sdc))
 

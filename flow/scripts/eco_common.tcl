@@ -13,6 +13,7 @@ set_thread_count $flow_threads
 set build_dir build/flow
 
 source flow/scripts/route_rc.tcl
+source flow/scripts/flat_spef.tcl
 
 # -----------------------------------------------------------------------------
 # Libraries, modes and margins
@@ -155,15 +156,15 @@ proc define_views {name {parasitics spef}} {
   set_dont_use $dont_use_cells
 }
 
-# The extracted parasitics of a routed database, one set a corner, read
-# under the divider that extract.tcl declares
+# The extracted parasitics of a routed database, one set a corner. The
+# reader stops on any net that it leaves without parasitics: read under the
+# session divider "|", the tree stage's 1,095 buffer nets, whose names hold
+# an escaped slash, were left bare in trial A3's repair after routing.
 proc read_parasitics {name} {
   global build_dir corners
-  sta::set_path_divider |
   foreach corner $corners {
-    read_spef -name $corner $build_dir/${name}_$corner.spef
+    read_flat_spef $build_dir/${name}_$corner.spef -name $corner
   }
-  sta::set_path_divider /
 }
 
 # -----------------------------------------------------------------------------

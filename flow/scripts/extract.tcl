@@ -9,6 +9,7 @@
 # EXTRACT_ODB names the database, EXTRACT_SPEF the prefix of the two files.
 
 source flow/scripts/load.tcl
+source flow/scripts/flat_spef.tcl
 read_db $env(EXTRACT_ODB)
 
 # Vias take the technology LEF's resistance a cut. The kit's extraction rules
@@ -24,19 +25,6 @@ extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 # so each factor is taken against nominal. A factor of 0.88 / 1.12 here gave
 # the fast file 0.786 of nominal.
 adjust_rc -cc_factor 1.12 -gndc_factor 1.12
-write_spef $env(EXTRACT_SPEF)_slow.spef
+write_flat_spef $env(EXTRACT_SPEF)_slow.spef
 adjust_rc -cc_factor 0.88 -gndc_factor 0.88
-write_spef $env(EXTRACT_SPEF)_fast.spef
-
-# The database is flat, and the tree stage names some buffers after their
-# nets (clkbuf_leaf_56_u_raw_linebuf/macro_clk_regs), so a slash is part of
-# a name. Under the written divider "/" the reader took such a name for a
-# hierarchy, found no instance (STA-1648) and left the net without
-# parasitics. On release 1.2's database the registers behind such buffers
-# were then clocked up to 0.45 ns early, and hold at A_DIN[62] of
-# u_merged_linebuf/u_lower_even read -0.037 ns where it is +0.285 ns. The
-# files therefore declare "|", and the sessions that read them set that
-# divider while they do.
-foreach corner {slow fast} {
-  exec sed -i {0,/^\*DIVIDER \/$/s//*DIVIDER |/} $env(EXTRACT_SPEF)_$corner.spef
-}
+write_flat_spef $env(EXTRACT_SPEF)_fast.spef

@@ -98,10 +98,15 @@ proc driver_loads {name} {
 # Drivers without parasitics, those of them that have a load, and drivers
 # with a load without them, from report_parasitic_annotation. A driver
 # without a load (an unused input port, a tree stage's dummy load) has
-# nothing to annotate. Works in openroad and in sta.
-proc annotation_misses {} {
+# nothing to annotate. Works in openroad and in sta. A set read under a
+# name is reported under that name.
+proc annotation_misses {{spef_name ""}} {
   sta::redirect_string_begin
-  report_parasitic_annotation -report_unannotated
+  if {$spef_name eq ""} {
+    report_parasitic_annotation -report_unannotated
+  } else {
+    report_parasitic_annotation -name $spef_name -report_unannotated
+  }
   set report [sta::redirect_string_end]
   if {![regexp -line {^Found (\d+) unannotated drivers\.$} $report -> unannotated_count]
       || ![regexp -line {^Found (\d+) partially unannotated drivers\.$} $report -> partial_count]} {
@@ -157,7 +162,12 @@ proc read_flat_spef {path args} {
   set missing  [regexp -all -line {^\[WARNING STA-16(48|50)\] (?!message limit)} $read_log]
   set capped   [expr {[regexp -line {^\[WARNING STA-16\d\d\] message limit} $read_log] ? " at least" : ""}]
 
-  lassign [annotation_misses] unannotated loaded partial
+  set spef_name ""
+  set position [lsearch -exact $args -name]
+  if {$position >= 0} {
+    set spef_name [lindex $args [expr {$position + 1}]]
+  }
+  lassign [annotation_misses $spef_name] unannotated loaded partial
   set nets [spef_body_count $path {^\*D_NET }]
   puts [format "flat_spef: %s, %d nets,%s %d reader warnings (%d STA-1648 or STA-1650), %d drivers unannotated (%d with a load), %d partly" \
     $name $nets $capped $warnings $missing [llength $unannotated] [llength $loaded] [llength $partial]]

@@ -38,9 +38,8 @@ if {$env(PB_SPEF) eq "routes"} {
   route_rc $corner
   estimate_parasitics -global_routing
 } else {
-  sta::set_path_divider |
-  read_spef $env(PB_SPEF)
-  sta::set_path_divider /
+  source flow/scripts/flat_spef.tcl
+  read_flat_spef $env(PB_SPEF)
 }
 set ::clock_tree_built 1
 
