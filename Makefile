@@ -825,38 +825,106 @@ check-antenna-strict-fault:
 	grep -x "antenna_strict: FAIL" $(ANTENNA_DIR)/fault/check.log
 
 .PHONY: power-activity peak-power ir-check peak-power-fault ir-check-fault power-split power-split-fault
+.PHONY: power-parasitics peak-power-spef-fault power-split-spef-fault ir-check-spef-fault
 
 power-activity: $(POWER_ODB)
 	scripts/power_activity $(POWER_ODB) workload $(POWER_DIR)
 	scripts/power_activity $(POWER_ODB) mbist $(POWER_DIR)
 
-peak-power: power-activity
-	POWER_ODB=$(POWER_ODB) POWER_DIR=$(POWER_DIR) $(OWN_ROAD) scripts/peak_power.tcl
+# Nominal extraction of a database, on a copy of it in a session of its own
+# $(1) database, $(2) SPEF
+define typical_extract
+	@mkdir -p $(dir $(2))
+	cp $(1) $(2:.spef=.odb)
+	TYPICAL_ODB=$(2:.spef=.odb) TYPICAL_SPEF=$(2) $(OWN_ROAD) scripts/typical_extract.tcl \
+	  > $(2:.spef=.log) 2>&1 || (rm -f $(2); tail -n 20 $(2:.spef=.log); exit 1)
+	rm $(2:.spef=.odb)
+endef
+
+# The power checks take the typical corner's wire load from POWER_ODB's own
+# extraction, made again when the database or the script changes.
+POWER_SPEF := $(POWER_DIR)/parasitics/meadowfoam_typ.spef
+
+power-parasitics: $(POWER_SPEF)
+
+$(STAMP_DIR)/power_parasitics.sha: FORCE
+	$(call update_stamp,$(POWER_ODB) scripts/typical_extract.tcl)
+
+$(POWER_SPEF): $(STAMP_DIR)/power_parasitics.sha
+	$(call typical_extract,$(POWER_ODB),$@)
+
+peak-power: power-activity $(POWER_SPEF)
+	POWER_ODB=$(POWER_ODB) POWER_DIR=$(POWER_DIR) POWER_SPEF=$(POWER_SPEF) $(OWN_ROAD) scripts/peak_power.tcl
 
 # The IR check reads the instance powers that make peak-power left, and
 # fails without them. IR_CASE=mbist takes the other peak case.
 ir-check:
 	POWER_ODB=$(POWER_ODB) POWER_DIR=$(POWER_DIR) $(OWN_ROAD) scripts/ir_check.tcl
 
-# A copy with color reconstruction renamed must fail on its activity. Both
-# fault targets read the activity and power that make peak-power left.
-peak-power-fault:
+# A copy with color reconstruction renamed must fail on its activity, and on
+# the names of the parasitics of the database it was copied from. Both fault
+# targets read the activity and power that make peak-power left.
+POWER_RENAMED := $(POWER_DIR)/fault/renamed.odb
+
+peak-power-fault: $(POWER_SPEF)
 	@mkdir -p $(POWER_DIR)/fault
-	SOURCE_ODB=$(POWER_ODB) DAMAGED_ODB=$(POWER_DIR)/fault/renamed.odb $(OWN_ROAD) tests/cases/renamed_unit.tcl > $(POWER_DIR)/fault/renamed_make.log 2>&1
-	! POWER_ODB=$(POWER_DIR)/fault/renamed.odb POWER_DIR=$(POWER_DIR)/fault POWER_ACTIVITY=$(POWER_DIR)/activity $(OWN_ROAD) scripts/peak_power.tcl > $(POWER_DIR)/fault/peak_power.log 2>&1
+	SOURCE_ODB=$(POWER_ODB) DAMAGED_ODB=$(POWER_RENAMED) $(OWN_ROAD) tests/cases/renamed_unit.tcl > $(POWER_DIR)/fault/renamed_make.log 2>&1
+	! POWER_ODB=$(POWER_RENAMED) POWER_DIR=$(POWER_DIR)/fault POWER_ACTIVITY=$(POWER_DIR)/activity \
+	  POWER_SPEF=$(POWER_SPEF) $(OWN_ROAD) scripts/peak_power.tcl > $(POWER_DIR)/fault/peak_power.log 2>&1
 	grep "workload activity reaches [0-9.]*% of the pins, 95% needed" $(POWER_DIR)/fault/peak_power.log
+	grep -E "^peak_power: [1-9][0-9]* names of $(POWER_SPEF) not found \(STA-1648, STA-1650\)$$" $(POWER_DIR)/fault/peak_power.log
+
+# The power check must stop on a missing SPEF, on one with a tree buffer's
+# name changed and on one without the first net that the extraction wrote.
+POWER_SPEF_FAULT := $(POWER_DIR)/fault/spef
+
+$(POWER_SPEF_FAULT)/lost_name.spef: $(POWER_SPEF)
+	@mkdir -p $(@D)
+	sed '0,/^\(\*[0-9]* clkbuf_leaf_0_[^ ]*\)$$/s//\1_lost/' $< > $@
+	! cmp -s $< $@
+
+$(POWER_SPEF_FAULT)/one_net_less.spef: $(POWER_SPEF)
+	@mkdir -p $(@D)
+	awk '/^\*D_NET/ && !dropped { skip = 1; dropped = 1 } skip { if (/^\*END/) skip = 0; next } { print }' $< > $@
+
+# $(1) script, $(2) SPEF, $(3) log
+define power_with_spef
+	! POWER_ODB=$(POWER_ODB) POWER_DIR=$(POWER_SPEF_FAULT) POWER_ACTIVITY=$(POWER_DIR)/activity \
+	  POWER_SPEF=$(2) $(OWN_ROAD) scripts/$(1).tcl > $(POWER_SPEF_FAULT)/$(3).log 2>&1
+endef
+
+peak-power-spef-fault: $(POWER_SPEF_FAULT)/lost_name.spef $(POWER_SPEF_FAULT)/one_net_less.spef
+	$(call power_with_spef,peak_power,$(POWER_SPEF_FAULT)/missing.spef,peak_missing)
+	grep -x "peak_power: no parasitics in $(POWER_SPEF_FAULT)/missing.spef" $(POWER_SPEF_FAULT)/peak_missing.log
+	grep -x "peak_power: 0 of 2 cases measured" $(POWER_SPEF_FAULT)/peak_missing.log
+	$(call power_with_spef,peak_power,$(POWER_SPEF_FAULT)/lost_name.spef,peak_lost_name)
+	grep -E "^peak_power: [1-9][0-9]* names of $(POWER_SPEF_FAULT)/lost_name.spef not found \(STA-1648, STA-1650\)$$" $(POWER_SPEF_FAULT)/peak_lost_name.log
+	$(call power_with_spef,peak_power,$(POWER_SPEF_FAULT)/one_net_less.spef,peak_one_net_less)
+	grep -x "peak_power: 1 unannotated and 0 partially annotated nets with $(POWER_SPEF_FAULT)/one_net_less.spef" $(POWER_SPEF_FAULT)/peak_one_net_less.log
+	@test ! -e $(POWER_SPEF_FAULT)/instance_power_workload.tsv
 
 # Workload power by unit and class, with the activity of make power-activity
-power-split:
-	POWER_ODB=$(POWER_ODB) POWER_DIR=$(POWER_DIR) $(OWN_ROAD) scripts/power_split.tcl
+power-split: $(POWER_SPEF)
+	POWER_ODB=$(POWER_ODB) POWER_DIR=$(POWER_DIR) POWER_SPEF=$(POWER_SPEF) $(OWN_ROAD) scripts/power_split.tcl
 
-# The renamed copy of peak-power-fault must fail on its activity.
-power-split-fault:
+# The renamed copy of peak-power-fault must fail on its activity and its
+# parasitics.
+power-split-fault: $(POWER_SPEF)
 	@mkdir -p $(POWER_DIR)/fault
-	SOURCE_ODB=$(POWER_ODB) DAMAGED_ODB=$(POWER_DIR)/fault/renamed.odb $(OWN_ROAD) tests/cases/renamed_unit.tcl > $(POWER_DIR)/fault/renamed_make.log 2>&1
-	! POWER_ODB=$(POWER_DIR)/fault/renamed.odb POWER_DIR=$(POWER_DIR)/fault POWER_ACTIVITY=$(POWER_DIR)/activity $(OWN_ROAD) scripts/power_split.tcl > $(POWER_DIR)/fault/power_split.log 2>&1
+	SOURCE_ODB=$(POWER_ODB) DAMAGED_ODB=$(POWER_RENAMED) $(OWN_ROAD) tests/cases/renamed_unit.tcl > $(POWER_DIR)/fault/renamed_make.log 2>&1
+	! POWER_ODB=$(POWER_RENAMED) POWER_DIR=$(POWER_DIR)/fault POWER_ACTIVITY=$(POWER_DIR)/activity \
+	  POWER_SPEF=$(POWER_SPEF) $(OWN_ROAD) scripts/power_split.tcl > $(POWER_DIR)/fault/power_split.log 2>&1
 	grep "power_split: activity reaches [0-9.]*% of the pins, 95% needed" $(POWER_DIR)/fault/power_split.log
-	grep -x "power_split: FAIL, 1 problems" $(POWER_DIR)/fault/power_split.log
+	grep -x "power_split: FAIL, 2 problems" $(POWER_DIR)/fault/power_split.log
+
+# The split must stop on a missing SPEF and on one without a net.
+power-split-spef-fault: $(POWER_SPEF_FAULT)/one_net_less.spef
+	$(call power_with_spef,power_split,$(POWER_SPEF_FAULT)/missing.spef,split_missing)
+	grep -x "power_split: no parasitics in $(POWER_SPEF_FAULT)/missing.spef" $(POWER_SPEF_FAULT)/split_missing.log
+	grep -x "power_split: FAIL, 1 problems" $(POWER_SPEF_FAULT)/split_missing.log
+	$(call power_with_spef,power_split,$(POWER_SPEF_FAULT)/one_net_less.spef,split_one_net_less)
+	grep -x "power_split: 1 unannotated and 0 partially annotated nets with $(POWER_SPEF_FAULT)/one_net_less.spef" $(POWER_SPEF_FAULT)/split_one_net_less.log
+	grep -x "power_split: FAIL, 1 problems" $(POWER_SPEF_FAULT)/split_one_net_less.log
 
 # A copy without the middle VDD tap must fail on that tap.
 ir-check-fault:
@@ -864,3 +932,13 @@ ir-check-fault:
 	SOURCE_ODB=$(POWER_ODB) DAMAGED_ODB=$(POWER_DIR)/fault/missing_tap.odb $(OWN_ROAD) tests/cases/missing_tap.tcl > $(POWER_DIR)/fault/missing_tap_make.log 2>&1
 	! POWER_ODB=$(POWER_DIR)/fault/missing_tap.odb POWER_DIR=$(POWER_DIR) IR_DIR=$(POWER_DIR)/fault/ir $(OWN_ROAD) scripts/ir_check.tcl > $(POWER_DIR)/fault/ir_check.log 2>&1
 	grep "VDD has no TopMetal1 tap at 0.5 of the height" $(POWER_DIR)/fault/ir_check.log
+
+# Instance powers that name no extracted parasitics, as the power check wrote
+# them on estimated wire loads, must stop the IR check.
+ir-check-spef-fault:
+	@mkdir -p $(POWER_SPEF_FAULT)/estimated
+	sed 1d $(POWER_DIR)/instance_power_workload.tsv > $(POWER_SPEF_FAULT)/estimated/instance_power_workload.tsv
+	! IR_CASE=workload POWER_ODB=$(POWER_ODB) POWER_DIR=$(POWER_SPEF_FAULT)/estimated IR_DIR=$(POWER_SPEF_FAULT)/estimated/ir \
+	  $(OWN_ROAD) scripts/ir_check.tcl > $(POWER_SPEF_FAULT)/estimated/ir_check.log 2>&1
+	grep -x "ir_check: FAIL, $(POWER_SPEF_FAULT)/estimated/instance_power_workload.tsv does not name the extracted parasitics of its powers" \
+	  $(POWER_SPEF_FAULT)/estimated/ir_check.log

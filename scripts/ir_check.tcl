@@ -73,7 +73,15 @@ if {![file exists $power_file]} {
   abort "$power_file not found"
 }
 
-set file  [open $power_file]
+# The powers must rest on extracted parasitics, which peak_power.tcl names
+# in the first line.
+set file [open $power_file]
+if {[gets $file line] < 0 || ![regexp {^# parasitics\t(\S+)$} $line -> parasitics]} {
+  close $file
+  abort "$power_file does not name the extracted parasitics of its powers"
+}
+puts "ir_check: instance powers on the extracted parasitics $parasitics"
+
 set total 0.0
 set count 0
 set lost  0

@@ -12,10 +12,11 @@ source scripts/typical_corner.tcl
 set odb_file  [expr {[info exists env(POWER_ODB)] ? $env(POWER_ODB) : "build/final/meadowfoam.odb"}]
 set power_dir [expr {[info exists env(POWER_DIR)] ? $env(POWER_DIR) : "build/power"}]
 set activity  [expr {[info exists env(POWER_ACTIVITY)] ? $env(POWER_ACTIVITY) : "$power_dir/activity"}]
+set spef_file [expr {[info exists env(POWER_SPEF)] ? $env(POWER_SPEF) : "$power_dir/parasitics/meadowfoam_typ.spef"}]
 file mkdir $power_dir
+file delete -force $power_dir/peak_case {*}[glob -nocomplain $power_dir/instance_power_*.tsv]
 read_db $odb_file
 read_constraints
-estimate_parasitics -placement
 
 set scene     [sta::find_scene typ]
 set frequency [expr {1.0 / [get_property [get_clocks clk] period] * 1e9}]
@@ -25,6 +26,14 @@ proc fail {message} {
   global failures
   puts "peak_power: $message"
   incr failures
+}
+
+# Without the extracted parasitics no case is measured, so that no instance
+# power reaches the IR check, but the activity is still judged.
+source scripts/typical_parasitics.tcl
+set parasitics_problem [read_typical_parasitics $spef_file peak_power]
+if {$parasitics_problem ne ""} {
+  fail $parasitics_problem
 }
 
 # -----------------------------------------------------------------------------
@@ -119,6 +128,9 @@ foreach case {workload mbist} {
     fail [format "%s activity reaches %.1f%% of the pins, 95%% needed" $case $coverage]
     continue
   }
+  if {$parasitics_problem ne ""} {
+    continue
+  }
 
   # Own figure for the access energy, STA for the rest of each macro
   set access [macro_access_power]
@@ -137,8 +149,10 @@ foreach case {workload mbist} {
   set total     [expr {$internal + $switching + $leakage + $clock + $macro}]
   dict set results $case [list $internal $switching $leakage $clock $macro $total $access]
 
-  # Instance powers for the IR check, macros with their access power
+  # Instance powers for the IR check, macros with their access power. The
+  # first line names the parasitics, which the IR check requires.
   set file [open $power_dir/instance_power_$case.tsv w]
+  puts $file "# parasitics\t$spef_file"
   set macro_share [expr {$access / [llength $macros]}]
   foreach inst [get_cells -hierarchical *] {
     set db_inst [sta::sta_to_db_inst $inst]
@@ -159,6 +173,7 @@ foreach case {workload mbist} {
 
 puts ""
 puts [format "peak_power: %s at %.1f MHz, typical corner (1.20 V, 25 C)" $odb_file [expr {$frequency / 1e6}]]
+puts "peak_power: extracted parasitics $spef_file"
 puts [format "%-10s %9s %9s %9s %9s %9s %9s" Case Internal Switching Leakage Clock Macros Total]
 puts [format "%-10s %9s %9s %9s %9s %9s %9s" "" mW mW mW mW mW mW]
 set peak ""

@@ -9,9 +9,9 @@ set odb_file  [expr {[info exists env(POWER_ODB)] ? $env(POWER_ODB) : "build/fin
 set power_dir [expr {[info exists env(POWER_DIR)] ? $env(POWER_DIR) : "build/power"}]
 set activity  [expr {[info exists env(POWER_ACTIVITY)] ? $env(POWER_ACTIVITY) : "$power_dir/activity"}]
 set case      [expr {[info exists env(POWER_CASE)] ? $env(POWER_CASE) : "workload"}]
+set spef_file [expr {[info exists env(POWER_SPEF)] ? $env(POWER_SPEF) : "$power_dir/parasitics/meadowfoam_typ.spef"}]
 read_db $odb_file
 read_constraints
-estimate_parasitics -placement
 
 set scene     [sta::find_scene typ]
 set frequency [expr {1.0 / [get_property [get_clocks clk] period] * 1e9}]
@@ -26,6 +26,12 @@ proc fail {message} {
   global failures
   puts "power_split: $message"
   incr failures
+}
+
+source scripts/typical_parasitics.tcl
+set parasitics_problem [read_typical_parasitics $spef_file power_split]
+if {$parasitics_problem ne ""} {
+  fail $parasitics_problem
 }
 
 # -----------------------------------------------------------------------------
@@ -50,6 +56,10 @@ set coverage [expr {100.0 * $annotated / max(1, $annotated + $unannotated)}]
 puts [format "power_split: %s activity on %.1f%% of the pins" $case $coverage]
 if {$coverage < 95.0} {
   fail [format "activity reaches %.1f%% of the pins, 95%% needed" $coverage]
+}
+if {$parasitics_problem ne ""} {
+  puts "power_split: FAIL, $failures problems"
+  exit 1
 }
 
 # -----------------------------------------------------------------------------
@@ -286,7 +296,7 @@ foreach row [lsort -index 0 $macro_rows] {
 puts [format "power_split: %.3f reads and %.3f writes a clock, %.2f mW and %.2f mW" \
   $reads_total $writes_total [expr {$read_power * 1e3}] [expr {$write_power * 1e3}]]
 puts "power_split: cells by class: $counts"
-puts [format "power_split: %s total %.2f mW at %.1f MHz, typical corner" $case [expr {$grand * 1e3}] [expr {$frequency / 1e6}]]
+puts [format "power_split: %s total %.2f mW at %.1f MHz, typical corner, extracted parasitics" $case [expr {$grand * 1e3}] [expr {$frequency / 1e6}]]
 
 # The sum must agree with the design total of the same activity
 set design [expr {$design + $read_power + $write_power}]
