@@ -20,7 +20,7 @@ FLOW_SDC  := constraints/clocks_func.sdc constraints/ports_func.sdc constraints/
 COMMON    := flow/scripts/load.tcl $(FLOW_SDC)
 
 .PHONY: check-clock-pair-window check-clock-pair-window-fault
-.PHONY: all synth rtl-synth floorplan global place cts groute route eco drc final gds gds-digest layout-image change-image views views-fault image congestion check-floorplan check-floorplan-fault bench function coverage early ci signoff clean clock-pair-skew clock-pair-skew-fault tap-currents tap-currents-fault FORCE
+.PHONY: all synth rtl-synth floorplan global place cts groute route eco drc final gds gds-digest layout-image change-image views views-fault image congestion check-floorplan check-floorplan-fault bench function coverage early ci signoff clean clock-pair-skew clock-pair-skew-fault tap-currents tap-currents-fault tap-currents-spef-fault FORCE
 
 all: place image
 
@@ -510,6 +510,14 @@ tap-currents-fault:
 	sed '/^  PIN VSS$$/,/^  END VSS$$/d' $(VIEWS_DIR)/meadowfoam.lef > build/power/fault/no_vss.lef
 	! $(PYTHON_EXE) scripts/tap_currents.py build/power/fault/no_vss.lef build/power/ir > build/power/fault/tap_currents.log
 	grep -x "tap_currents: build/power/fault/no_vss.lef has no TopMetal1 tap of VSS" build/power/fault/tap_currents.log
+
+# A solution whose load names no extracted parasitics must stop the report.
+tap-currents-spef-fault:
+	@mkdir -p build/power/fault/ir_estimated
+	cp build/power/ir/VDD.current.csv build/power/ir/VSS.current.csv build/power/fault/ir_estimated/
+	grep -v "^parasitics" build/power/ir/load.txt > build/power/fault/ir_estimated/load.txt
+	! $(PYTHON_EXE) scripts/tap_currents.py $(VIEWS_DIR)/meadowfoam.lef build/power/fault/ir_estimated > build/power/fault/tap_currents_estimated.log
+	grep -x "tap_currents: build/power/fault/ir_estimated/load.txt has no parasitics" build/power/fault/tap_currents_estimated.log
 
 # -----------------------------------------------------------------------------
 # Capacitance that the repair rounds' parasitics carry

@@ -21,6 +21,7 @@ set trunk_width   20.0
 set pixel         5.0
 
 file mkdir $out_dir
+file delete -force $out_dir/load.txt
 set failures 0
 
 proc fail {message} {
@@ -567,6 +568,33 @@ foreach net {VDD VSS} {
   lappend limit_maps $map
 }
 
+# Load of these solutions, for the tap current report
+set file [open $out_dir/load.txt w]
+puts $file "case\t$load_case"
+puts $file [format "load_mw\t%.3f" [expr {$total * 1e3}]]
+puts $file "parasitics\t$parasitics"
+close $file
+
+# Cell nearest to each densest point, fill and decap cells aside
+set nearest {}
+foreach inst [$block getInsts] {
+  if {[regexp {^sg13g2_(fill|decap|antennanp)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x0  [expr {[$box xMin] / $dbu}]
+  set y0  [expr {[$box yMin] / $dbu}]
+  set x1  [expr {[$box xMax] / $dbu}]
+  set y1  [expr {[$box yMax] / $dbu}]
+  dict for {key worst} $worst_ratio {
+    lassign $worst ratio x y
+    set gap [expr {hypot(max(0.0, max($x0 - $x, $x - $x1)), max(0.0, max($y0 - $y, $y - $y1)))}]
+    if {![dict exists $nearest $key] || [lindex [dict get $nearest $key] 0] > $gap} {
+      dict set nearest $key [list $gap [$inst getName] [[$inst getMaster] getName]]
+    }
+  }
+}
+
 # -----------------------------------------------------------------------------
 # Results
 # -----------------------------------------------------------------------------
@@ -587,11 +615,13 @@ foreach net {VDD VSS} {
 }
 
 puts ""
-puts [format "%-5s %-10s %10s %10s %10s %10s" Rail Layer Ratio Bar x y]
+puts [format "%-5s %-10s %10s %10s %10s %10s  %s" Rail Layer Ratio Bar x y "Nearest cell"]
 foreach key [lsort -dictionary [dict keys $worst_ratio]] {
   lassign [split $key ,] net layer
   lassign [dict get $worst_ratio $key] ratio x y
-  puts [format "%-5s %-10s %9.1f%% %9.0f%% %10.2f %10.2f" $net $layer [expr {$ratio * 100}] [expr {$density_bar * 100}] $x $y]
+  lassign [dict get $nearest $key] gap name master
+  puts [format "%-5s %-10s %9.1f%% %9.0f%% %10.2f %10.2f  %s (%s, %.2f um)" $net $layer \
+    [expr {$ratio * 100}] [expr {$density_bar * 100}] $x $y $name $master $gap]
   if {$ratio > $density_bar} {
     fail [format "%s %s carries %.1f%% of its DC limit at (%.2f, %.2f)" $net $layer [expr {$ratio * 100}] $x $y]
   }

@@ -63,15 +63,19 @@ own_checks_main() {
   check "clock report"             make_built clock-report CLOCK_ODB=$final_odb
   check "peak power"               make_built peak-power
   check "peak power, damaged copy" make_built peak-power-fault
+  check "peak power, damaged parasitics" make_built peak-power-spef-fault
   check "IR drop and density"      make_built ir-check
   check "IR drop and density, MBIST" env IR_CASE=mbist IR_DIR=build/power/ir_mbist make ir-check
   check "IR drop, missing tap"     make_built ir-check-fault
+  check "IR drop, estimated powers" make_built ir-check-spef-fault
   check "hand-off views"           make_built views
   check "hand-off views, damaged"  make_built views-fault
   check "clock pair skew"          make_built clock-pair-skew CLOCK_ODB=build/final/meadowfoam.odb
   check "clock pair window"        make_built check-clock-pair-window
   check "clock pair window, release 1.0 bounds" make_built check-clock-pair-window-fault
   check "tap currents"             make_built tap-currents
+  check "tap currents, no VSS taps" make_built tap-currents-fault
+  check "tap currents, estimated load" make_built tap-currents-spef-fault
   check "scan shift, head enable"  make_built check-scan-head-enable SCAN_ODB=$final_odb
   check "scan shift, head unlatched" make_built check-scan-head-fault SCAN_ODB=$final_odb
   check "scan shift, register unchained" make_built check-scan-unchained-fault SCAN_ODB=$final_odb
@@ -80,6 +84,7 @@ own_checks_main() {
   check "line buffers, damaged copies" make_built check-linebuf-fault
   check "power split"              make_built power-split
   check "power split, damaged copy" make_built power-split-fault
+  check "power split, damaged parasitics" make_built power-split-spef-fault
   check "tree timing"              make_built tree-timing CLOCK_ODB=build/flow/4_cts.odb
   check "tree timing, no database" make_built tree-timing-fault
   check "fast parasitics"          make_built adjust-rc-report

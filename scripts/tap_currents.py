@@ -8,18 +8,23 @@
 #
 # LEF is the block's abstract (make views), whose VDD and VSS pins are the
 # taps; IR_DIR holds VDD.current.csv and VSS.current.csv that make ir-check
-# writes (current in amperes of each grid segment between two nodes). A tap's
+# writes (current in amperes of each grid segment between two nodes), and its
+# load.txt, which names the case, the load and the extracted parasitics of
+# the instance powers. A tap's
 # current is the sum over the segments that cross its pin's outline, one end
 # inside and one outside. The solution gives magnitudes only, so current
 # that passes through an outline is counted twice: each figure is an upper
 # bound, and the rail's sum is printed beside the load for comparison.
 #
 # It exits with 1 where the abstract has no tap of a rail, a file is
-# missing or a tap has no segment crossing its outline.
+# missing, the load names no parasitics or a tap has no segment crossing its
+# outline.
 
 import csv
 import re
 import sys
+
+SUPPLY = 1.2
 
 
 def fail(message):
@@ -50,10 +55,32 @@ def lef_taps(path):
     return taps
 
 
+def solution_load(ir_dir):
+    load = {}
+    try:
+        with open(f"{ir_dir}/load.txt") as record:
+            for line in record:
+                key, _, value = line.rstrip("\n").partition("\t")
+                load[key] = value
+    except OSError as error:
+        fail(f"cannot read {ir_dir}/load.txt: {error}")
+    for key in ("case", "load_mw", "parasitics"):
+        if not load.get(key):
+            fail(f"{ir_dir}/load.txt has no {key}")
+    try:
+        load["load_mw"] = float(load["load_mw"])
+    except ValueError:
+        fail(f"{ir_dir}/load.txt gives the load as {load['load_mw']}")
+    return load
+
+
 def main():
     if len(sys.argv) != 3:
         fail("usage: tap_currents.py LEF IR_DIR")
     lef, ir_dir = sys.argv[1:]
+    load = solution_load(ir_dir)
+    print(f"tap_currents: {load['case']} case, {load['load_mw']:.2f} mW, "
+          f"extracted parasitics {load['parasitics']}")
     try:
         taps = lef_taps(lef)
     except OSError as error:
@@ -82,7 +109,7 @@ def main():
             total += current
             print(f"tap_currents: {net} tap x {x0:8.2f} to {x1:8.2f} y {y0:8.2f} to {y1:8.2f} um "
                   f"{current:7.2f} mA over {len(crossing)} segments")
-        print(f"tap_currents: {net} sum of the taps {total:.2f} mA")
+        print(f"tap_currents: {net} sum of the taps {total:.2f} mA, load {load['load_mw'] / SUPPLY:.2f} mA")
 
 
 if __name__ == "__main__":
