@@ -712,6 +712,16 @@ parasitics.
      - 0
      - 57%
      - Trial A2
+   * - W2
+     - ``48a4f3f``
+     - peak power and grid of a final database of release 1.3 (built from ``5510029``) on estimated and on extracted parasitics: workload 168.32 and 175.08 mW, MBIST 141.89 and 147.01 mW; drop 11.51 mV at most; VSS Metal1 at 83.3% of its DC limit against the bar of 70%
+     -
+     -
+     -
+     -
+     -
+     -
+     - Run W2
 
 Own checks on the placed netlist are recorded in Own Checks on the Placed
 Netlist (runs C1 and C2): the reset X check and the netlist MBIST pass, the
