@@ -179,6 +179,12 @@ peak, needs at least 10 TopVia2 cuts under 70% of the kit's limit of 10 mA
 a cut. A full array over the 20 x 20 um overlap holds 100 cuts and keeps
 the via drop under 1 mV, and it should be used.
 
+The instance powers behind Table 4 rest on wires estimated from placement.
+With extracted parasitics, which the power check reads from release 1.3 on,
+each tap of release 1.3's first final database carries about 4% more than on
+the estimate, at most 59.20 mA (``VSS``, three quarters), still under the
+current for which the array above is sized (Run W2 record).
+
 The block's grid covers 21% of the die on TopMetal1, under the kit's global
 minimum density of 25% (TM1.c). The block's own fill adds TopMetal1 outside
 the grid (section 14), so the chip adds none over the block.

@@ -938,6 +938,17 @@ From release 1.3 on, the macros make five reads and two writes a clock in
 the workload (section 4.1), while MBIST still makes ten accesses a clock.
 The grid keeps its size, and section 8.5 gives the workload budget.
 
+The power check measures both cases on the routed database with its own
+extraction at nominal values, with the kit's rules and via resistances as
+the flow's extraction uses them. It stops when a net with a load has no
+extracted wire in the typical corner, so that no wire is left to an
+estimate. It used to estimate the wires from placement with the
+platform's per-length figures, which put nets over 200 fF about 25% light.
+On release 1.2 the clock network read 26.37 mW there against 33.30 mW in the
+sign-off command's extraction. On release 1.3's first final database the
+extraction adds 6.76 mW to the workload peak (175.08 mW) and 5.12 mW to the
+MBIST peak (147.01 mW), most of it in the clock network (Run W2 record).
+
 8.2 Limits
 ----------
 
@@ -1097,6 +1108,11 @@ both cases.
    TopMetal1   10.1%               11.7%               7.4%                8.6%
    ==========  ==================  ==================  ==================  ==================
 
+Run R5's instance powers rest on wires estimated from placement. On release
+1.3's first final database, with extracted parasitics, the drop is at most
+11.51 mV, but one VSS followpin of the band reaches 83.3% of the Metal1 DC
+limit in the workload case, over the bar (Run W2 record).
+
 8.5 Power budget
 ----------------
 
@@ -1123,6 +1139,13 @@ other pin still. The clock network is every cell that drives a clock net.
    Repeaters                    4.78 mW       4.8 mW
    Total                        194.23 mW     165.6 mW
    ===========================  ============  ======================================
+
+Run W1 and this budget rest on wires estimated from placement. On release
+1.3's first final database the clock network takes 26.80 mW on that basis
+and 33.06 mW on extracted parasitics, and the workload peak 168.32 mW and
+175.08 mW (Run W2 record). The limit of 170 mW is therefore met on the
+estimate and missed by 5.08 mW on the extraction, which the power check now
+reads.
 
 The line buffers of section 4.1 take the writes from five to two a clock,
 which is the one measure that meets the limit on its own. The clock tree and

@@ -23,10 +23,10 @@ the west edge that
 ## Status
 
 Release 1.3 is being built on `main` and is not signed off: no release run
-has been made, and no routed layout of it exists yet. Its RTL, tests and
-flow stages are in place, and trial A1 (section Release 1.3) took its RTL
-through the new placement and clock tree to global route. The last
-signed-off release is 1.2.
+has been made. Its RTL, tests and flow stages are in place, trials A1 and
+A2 (section Release 1.3) took its RTL through the new placement, clock tree
+and routing, and a first final database has been measured by the power
+checks alone (Run W2 record). The last signed-off release is 1.2.
 
 Release 1.2 is commit `cba0cb3`, signed off on run R10, and its figures
 below come from that run. Its release run, R10, is `make signoff` once
@@ -247,8 +247,25 @@ router or antenna violation, and 17 capture flip-flop outputs of the
 merged and white macros over the design-rule margin, one over its limit.
 Its design-rule pass brought hold to +0.050 ns in every mode but left 14
 pins over the margin, the worst capture output at 0.3757 pF against its
-limit of 0.30 pF. The final database, the sign-off command and the own
-checks have not run on release 1.3. Section Open lists what is left.
+limit of 0.30 pF. The sign-off command has not run on release 1.3.
+Section Open lists what is left.
+
+From commit `8833104` the power checks read the routed database's own
+nominal extraction instead of wires estimated from placement (Run W2
+record). The estimate put long nets about 25% light, most of all the clock
+network. Run W2 measured a final database of release 1.3, built from
+`5510029`, both ways, and Table 3 gives the figures. The drop passes, but
+on the extraction the workload peak misses the release's 170 mW, and on
+both bases one VSS followpin of the band misses the current-density bar.
+
+| Figure at the typical corner | Estimated wires | Extracted parasitics |
+|---|---|---|
+| Workload peak, clock network | 168.32 mW, 26.80 mW | 175.08 mW, 33.06 mW |
+| MBIST peak, clock network | 141.89 mW, 21.98 mW | 147.01 mW, 26.95 mW |
+| Worst drop at 1.25 times peak, workload (VDD / VSS) | 9.91 / 10.94 mV | 10.42 / 11.51 mV |
+| Worst drop at 1.25 times peak, MBIST (VDD / VSS) | 6.15 / 6.99 mV | 6.57 / 7.43 mV |
+| Highest Metal1 density, workload (VDD / VSS), bar 70% | 57.9% / **78.9%** | 61.2% / **83.3%** at x 829.48, y 1,988.28 um |
+| Largest tap current at 1.25 times the workload peak | 56.80 mA | 59.20 mA (`VSS`, three quarters) |
 
 ## Release 1.2
 
@@ -447,11 +464,11 @@ SIGNOFF PASS from `signoff run signoff/meadowfoam.toml` counts as signed off.
 | `make check-resets`, `check-scan`, `check-scan-offset`, `check-scan-offset-reverse`, `check-scan-offset-stated-reverse`, `check-mbist` | the project's own checks, each with a `-fault` variant that must fail (`check-scan-enable-fault` for the shift's enable assertion) |
 | `make bench-depth-fault` | the workload run on a copy of the RTL with two more stages in color reconstruction, which must fail on that unit's depth alone |
 | `make clock-report` | insertion delay and skew per clock, and the spread of the registers at each port interface |
-| `make peak-power`, `make ir-check` | power of both peak cases, and static drop and grid current density at 1.25 times peak with the five taps as sources on the technology LEF's resistances (`IR_CASE=mbist` for the MBIST case), each with a `-fault` variant |
-| `make clock-pair-skew`, `make tap-currents` | reports for the integration notes, not checks: the skew between the `clk` and `axil_aclk` pins that the paths between them tolerate, one corner a session (after `make views`), and the current through each supply tap in both peak cases (after both `make ir-check` runs); each stops with an error on a missing input, and its `-fault` variant shows that |
+| `make peak-power`, `make ir-check` | power of both peak cases on the nominal extraction of `POWER_ODB` (`make power-parasitics`, `scripts/typical_extract.tcl` on a copy of the database), and static drop and grid current density at 1.25 times peak with the five taps as sources on the technology LEF's resistances (`IR_CASE=mbist` for the MBIST case), each with a `-fault` variant. The power check stops when a net with a load has no extracted wire, and `peak-power-spef-fault` must fail on a missing SPEF, on one with a lost name and on one without a net; `ir-check-spef-fault` must fail on instance powers that name no extracted parasitics |
+| `make clock-pair-skew`, `make tap-currents` | reports for the integration notes, not checks: the skew between the `clk` and `axil_aclk` pins that the paths between them tolerate, one corner a session (after `make views`), and the current through each supply tap in both peak cases (after both `make ir-check` runs), beside the load and the parasitics of each solution; each stops with an error on a missing input, and its `-fault` variant shows that (`tap-currents-spef-fault` for a solution that names no parasitics) |
 | `make check-antenna-strict` | the kit's antenna deck with no diode counted through upper metal, on the final GDS (about 35 minutes), with a `-fault` variant on a copy without the antenna diodes |
 | `make check-linebuf` | unit testbench of the three line buffers (`tests/linebuf_tb.sv`), five runs: frame heights 5, 6 and 1,278 back to back, frames after one to three flush lines and an MBIST clear, lines of 18 and 1,918 pixels with and without gaps and stalls, and full-width lines with the reads and writes a clock; its `-fault` variant runs the copies of `tests/cases/linebuf_*.patch` and must fail on each at the named lines |
-| `make power-split` | the workload peak of `POWER_ODB` by unit and class (macro reads, writes and idle, clock network, register clock pins and data, logic, hold and repair buffers, repeaters), after `make power-activity`; its `-fault` variant runs on the renamed copy of `peak-power-fault` and must fail |
+| `make power-split` | the workload peak of `POWER_ODB` by unit and class (macro reads, writes and idle, clock network, register clock pins and data, logic, hold and repair buffers, repeaters) on the same extraction as `make peak-power`, after `make power-activity` (`POWER_CASE=mbist` for the MBIST case); its `-fault` variant runs on the renamed copy of `peak-power-fault` and must fail, and `power-split-spef-fault` must fail on a missing SPEF and on one without a net |
 | `make place-repeat`, `make cts-repeat` | detailed placement and the tree stage run a second time from their inputs, which must write the same database; each `-fault` variant compares a stage's input with its output and must fail |
 | `make tree-timing`, `make clock-tree`, `make clock-tree-image` | the worst setup and hold path of each mode at the slow and fast corners before routing (with a `-fault` variant without a database), the clock trees' buffers, gates, wire, capacitance and power, and a picture of the `clk` tree |
 | `make view-timing` | the worst setup and hold path of every mode and corner of a routed database as the final stage times it, for comparison with the sign-off command's slack check |
@@ -466,8 +483,9 @@ Release 1.3, on `main`:
 
 - No release run. The new RTL has been taken through detailed routing, the
   ECO stage and the design-rule pass (trial A2, the last two started by
-  hand), but not the final stage, and the sign-off command, the own checks
-  on a routed layout, the fill, DRC and LVS have not run on release 1.3.
+  hand). A first final database has been through the power checks alone
+  (run W2); the sign-off command, the other own checks on a routed layout,
+  the fill, DRC and LVS have not run on release 1.3.
   After the design-rule pass, 14 capture flip-flop outputs of the merged
   and white macros are over the design-rule margin, one over its
   capacitance limit (0.3757 of 0.30 pF), which neither repair pass
@@ -481,6 +499,24 @@ Release 1.3, on `main`:
   idle clocks (1.20 mW more macro idle power than release 1.2), and the
   configuration copies are not gated (2.2 mW estimated, run W1). None of
   these was built.
+- On extracted parasitics the workload peak of release 1.3's first final
+  database is 175.08 mW, 5.08 mW over the limit of 170 mW, with the clock
+  network at 33.06 mW (Run W2 record). The budget of the specification,
+  section 8.5, was set on the placement estimate.
+- On that database the VSS followpin between gain merge's `out_data[29]`
+  and `out_data[14]` registers (x 829.48, y 1,988.28 um) carries 83.3% of
+  the Metal1 DC limit at 1.25 times the workload peak, over the bar of 70%
+  (78.9% on the placement estimate), and `make ir-check` fails. The grid is
+  unchanged. Stacked vias every 20 um instead of 40 um along the band's
+  east rows, or Metal2 straps over the followpins there, would take the 16%
+  needed; either is a change of the grid for review (`signoff/pending`,
+  `grid_current_density`).
+- The flow's stages `5_3_eco`, `5_4_drc` and `6_final` read the files of
+  `flow/scripts/extract.tcl` under the divider `|`, and on release 1.3 they
+  lose the 1,095 clock nets whose tree buffers are named with an escaped
+  slash (STA-1648 and STA-1650 up to the message limit in each stage's
+  log), so their repair and timing see those nets without wire. Read under
+  `/`, the same names are found (Run W2 record, section 7).
 - 76 of the 640 `A_DOUT` bits, on merged and white macros, reach their
   capture flip-flop through one or two buffers, with the flip-flop up to
   about 600 um from its pin, because its only load is now a slot
