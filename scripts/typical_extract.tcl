@@ -6,6 +6,7 @@
 # TYPICAL_ODB must be a copy of the database, read in a session of its own,
 # because extraction reorders the wires of nets at off-grid pins.
 source flow/scripts/load.tcl
+source flow/scripts/flat_spef.tcl
 set_thread_count 3
 read_db $env(TYPICAL_ODB)
 
@@ -17,7 +18,7 @@ foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 file delete -force $env(TYPICAL_SPEF)
-write_spef $env(TYPICAL_SPEF)
+write_flat_spef $env(TYPICAL_SPEF)
 if {![file exists $env(TYPICAL_SPEF)]} {
   error "typical_extract: no parasitics written for $env(TYPICAL_ODB)"
 }
