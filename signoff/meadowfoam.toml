@@ -79,6 +79,12 @@ reason = "responses are OKAY or SLVERR only, so bit 0 is always 0, and no readab
 # ------------------------------------------------------------------------------
 
 [[crossing]]
+scheme = "other"
+from   = ["rst_n", "axil_aresetn"]
+modes  = ["shift"]
+reason = "in shift, scan_mode bypasses both reset synchronizers so that the tester controls every reset pin; the tester drives rst_n and axil_aresetn as inputs timed against clk and axil_aclk (input delays of the shift constraints) and holds them high while the chains shift"
+
+[[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
 to     = ["u_core_reset_sync.stages"]

@@ -164,12 +164,31 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   set order [concat $heads $rest]
 
-  set last [expr {[llength $order] - 1}]
-  while {$last > 0 && [regexp $first_stages [[lindex $order $last] getName]]} {
-    incr last -1
-  }
-  if {$last != [llength $order] - 1} {
-    set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+  # The same holds where the chain passes to another clock, since the
+  # first stage would then drive the lockup latch as well as its second
+  # stage (trial A5: the tck chain ended on u_acknowledge_sync's first stage
+  # ahead of scan_lockup_0). Such a stage changes places with the nearest
+  # register before it of its own clock that is no first stage and no head.
+  for {set index 0} {$index < [llength $order]} {incr index} {
+    set inst [lindex $order $index]
+    set next [lindex $order [expr {$index + 1}]]
+    if {![regexp $first_stages [$inst getName]]
+        || ($next ne "" && [dict get $clock_of $next] eq [dict get $clock_of $inst])} {
+      continue
+    }
+    for {set other [expr {$index - 1}]} {$other >= 0} {incr other -1} {
+      set candidate [lindex $order $other]
+      if {[dict get $clock_of $candidate] eq [dict get $clock_of $inst]
+          && $candidate ni $falling && ![regexp $first_stages [$candidate getName]]} {
+        break
+      }
+    }
+    if {$other < 0} {
+      error "no register of its clock to take the place of [$inst getName] at the end of its run in chain $chain"
+    }
+    set order [lreplace $order $other $other $inst]
+    set order [lreplace $order $index $index $candidate]
+    puts "  chain $chain: [$inst getName] moved ahead of [$candidate getName]"
   }
 
   set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
