@@ -722,6 +722,36 @@ parasitics.
      -
      -
      - Run W2
+   * - A3
+     - ``5510029``
+     - release 1.3's RTL with the first form of the handshake mend, from an empty build folder to the GDS; one capture output over its limit after the design-rule pass (0.3038 of 0.30 pF), its antenna diodes left on the flip-flop's net
+     - +0.026
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 57%
+     - Trials A3 to A5
+   * - A4
+     - ``2f983be``
+     - the tree stage of ``318643b`` with every wire cut at 1,000 um at global route: 895 buffers on 752 nets, second round stopped on GRT-0232
+     -
+     -
+     -
+     -
+     -
+     -
+     - Trials A3 to A5
+   * - A5
+     - ``a2b27ab``
+     - the same tree with diodes behind their loads' buffers: 0 pins over a design-rule margin; sign-off command 28 passed, crossings failed (bypassed resets in shift, an acknowledge synchronizer's first stage ahead of a lockup latch); repair sessions read 1,095 tree nets without wire
+     - +0.338
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 57%
+     - Trials A3 to A5
 
 Own checks on the placed netlist are recorded in Own Checks on the Placed
 Netlist (runs C1 and C2): the reset X check and the netlist MBIST pass, the
