@@ -255,3 +255,41 @@ each. A finding whose cover names no release run is still open.
      - serious
      - Each macro has its own address, and the half word is written on the first clock its slot is free.
      - ``make check-linebuf`` runs ``odd_lines`` and ``odd_gaps``, which fail on the copy with one shared address (``make check-linebuf-fault``)
+
+
+4 Findings on the hand-off
+==========================
+
+Release 1.2's hand-off was reviewed against the requirements and the
+documents after its sign-off. Table 4 lists the findings that release 1.3
+takes up, with the test or run that covers each.
+
+.. list-table:: Table 4. Findings on the hand-off
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV-17
+     - A TAP MBIST request that was served, with ``tck`` stopped within three edges of Run-Test/Idle, starts another run at every release of ``rst_n``.
+     - serious
+     - The request synchronizer, the acknowledge and a pending flag on ``clk`` are reset by ``trst_n`` alone. The acknowledge follows the request, and the flag carries a rising request to the next clock out of core reset.
+     - ``make check-tap-reset`` (eight cases); ``check-tap-reset-fault`` fails on the handshake reset by ``rst_n``, and ``check-tap-reset-held-fault`` on an acknowledge held through the reset, which loses a second request
+   * - RV-18
+     - Tree buffer nets whose flat names hold a slash are read without parasitics, in the hand-off views and in the repair after routing.
+     - serious
+     - Every SPEF of the project declares the divider ``|`` and escapes each slash in a name, and every session that reads one stops on a reader warning or a loaded driver without parasitics.
+     - ``make views`` and ``views-fault``, ``clock-pair-skew-fault``, ``metal-fill-spef-fault``; the repair chain's reader in the release run
+   * - RV-19
+     - The power behind the drop, current-density and tap-current checks rests on wire estimated from placement, which reads the clock network about 6 mW light.
+     - serious
+     - The power checks read a nominal extraction of the routed database.
+     - ``make peak-power``, ``ir-check``, ``tap-currents`` and ``power-split`` with their ``-spef-fault`` variants (Run W2 record); the densest Metal1 followpin misses the 70% bar and is listed open
+   * - RV-20
+     - The exception on the ``trst_n`` release names a synchronizer that does not exist.
+     - minor
+     - The reason states the condition that the chip must meet, ``trst_n`` released with ``tck`` stopped, in the constraints, the sign-off configuration and the integration notes.
+     - Reading of ``constraints/crossings.sdc``, the sign-off configuration and the integration notes, section 3
