@@ -427,6 +427,7 @@ tool versions were not tried.
 | `doc/` | specification, interface, integration notes and the review table |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tests/` | inputs that the project writes for its own checks |
+| `flow/release_1_2/` | release 1.2's metal-change stages and base patch, unchanged from `cba0cb3` and used by no target; they run only at that commit |
 
 ## Tools
 
@@ -468,6 +469,7 @@ off.
 | `make peak-power`, `make ir-check` | power of both peak cases on the nominal extraction of `POWER_ODB` (`make power-parasitics`, `scripts/typical_extract.tcl` on a copy of the database), and static drop and grid current density at 1.25 times peak with the five taps as sources on the technology LEF's resistances (`IR_CASE=mbist` for the MBIST case), each with a `-fault` variant. The power check stops when a net with a load has no extracted wire, and `peak-power-spef-fault` must fail on a missing SPEF, on one with a lost name and on one without a net; `ir-check-spef-fault` must fail on instance powers that name no extracted parasitics |
 | `make clock-pair-skew`, `make tap-currents` | reports for the integration notes, not checks: the skew between the `clk` and `axil_aclk` pins that the paths between them tolerate, one corner a session (after `make views`), and the current through each supply tap in both peak cases (after both `make ir-check` runs), beside the load and the parasitics of each solution; each stops with an error on a missing input, and its `-fault` variant shows that (`tap-currents-spef-fault` for a solution that names no parasitics) |
 | `make check-antenna-strict` | the kit's antenna deck with no diode counted through upper metal, on the final GDS (about 35 minutes), with a `-fault` variant on a copy without the antenna diodes |
+| `make check-tap-reset` | top-level testbench of the TAP's MBIST request across a core reset (`tests/tap_reset_tb.sv`), eight cases: a served request with `tck` stopped zero to four edges into Run-Test/Idle starts no run at an `rst_n` release, a request raised in the reset (and a second one behind an open handshake) is served once after it, and a run cut by `rst_n` does not restart; `check-tap-reset-fault` runs it on the handshake reset by `rst_n` (`tests/cases/tap_reset_unmended.patch`) and must fail stops 0 to 2 and the cut run, and `check-tap-reset-held-fault` on an acknowledge held through the reset and must lose the second request |
 | `make check-linebuf` | unit testbench of the three line buffers (`tests/linebuf_tb.sv`), five runs: frame heights 5, 6 and 1,278 back to back, frames after one to three flush lines and an MBIST clear, lines of 18 and 1,918 pixels with and without gaps and stalls, and full-width lines with the reads and writes a clock; its `-fault` variant runs the copies of `tests/cases/linebuf_*.patch` and must fail on each at the named lines |
 | `make power-split` | the workload peak of `POWER_ODB` by unit and class (macro reads, writes and idle, clock network, register clock pins and data, logic, hold and repair buffers, repeaters) on the same extraction as `make peak-power`, after `make power-activity` (`POWER_CASE=mbist` for the MBIST case); its `-fault` variant runs on the renamed copy of `peak-power-fault` and must fail, and `power-split-spef-fault` must fail on a missing SPEF and on one without a net |
 | `make place-repeat`, `make cts-repeat` | detailed placement and the tree stage run a second time from their inputs, which must write the same database; each `-fault` variant compares a stage's input with its output and must fail |
