@@ -442,7 +442,7 @@ off.
 
 | Command | Result |
 |---|---|
-| `make ci` | **test command**: bench, mutants and coverage by the sign-off command, the gate proof and its damaged copy, synthesis to detailed placement, early sign-off on the placed database, the floorplan check on it and on a damaged copy, and the bench on a deeper color pipeline. The flow runs beside the bench steps, and each step has its own log in `build/ci/` |
+| `make ci` | **test command**: bench, mutants and coverage by the sign-off command, the gate proof and its damaged copy, the TAP reset testbench and its two damaged copies, synthesis to detailed placement, early sign-off on the placed database, the floorplan check on it and on a damaged copy, and the bench on a deeper color pipeline. The flow runs beside the bench steps, and each step has its own log in `build/ci/` |
 | `make bench`, `make coverage` | testbench runs and coverage on the RTL |
 | `make synth` | ORFS synthesis of the current RTL to `build/rtl_synth/1_synth.v`, copied to `build/flow/1_synth.v` as the layout's netlist |
 | `make rtl-synth` | the same synthesis alone, the sign-off command's reference netlist |
