@@ -340,6 +340,15 @@ Table 7 lists them.
    IR and current-density maps    both peak cases at 1.25 times peak, with the grid's pitches and widths
    =============================  =================================================================================================
 
+The netlist is flat, and some names hold a slash that is part of the name
+(the clock tree's buffers, such as ``clkbuf_leaf_0_u_color_recon/gated_clk``).
+Each SPEF therefore declares the divider ``|`` and escapes every slash in a
+name (``clkbuf_leaf_0_u_color_recon\/gated_clk``), so that a reader that
+follows the standard finds every net of the flat netlist. A reader that is
+set to ``|`` as its own path divider loses those names. The views are
+checked when they are written, and each SPEF is read back with every net
+that has a load annotated.
+
 10 Figures of the release run
 =============================
 
