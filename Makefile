@@ -451,7 +451,9 @@ check-scan-unchained-fault:
 
 # The floorplan check traces the chains too, through the head latches of
 # chain 0. Chain 3 cut and the IN_STALL flag off its chain must fail it,
-# each on that fault alone.
+# each naming that fault. Taking the flag off its chain can also leave the
+# chains more than one register apart (run R11: chain 0 has 1,071), which
+# the check reports as well.
 check-scan-floorplan-fault:
 	@mkdir -p $(OWN_DIR)
 	SOURCE_ODB=$(SCAN_ODB) CUT_ODB=$(OWN_DIR)/scan_cut.odb $(OWN_ROAD) tests/cases/cut_scan_chain.tcl > $(OWN_DIR)/scan_cut_make.log 2>&1
@@ -461,7 +463,7 @@ check-scan-floorplan-fault:
 	SOURCE_ODB=$(SCAN_ODB) UNCHAINED_ODB=$(OWN_DIR)/scan_unchained.odb $(OWN_ROAD) tests/cases/unchained_register.tcl > $(OWN_DIR)/scan_unchained_make.log 2>&1
 	! CHECK_ODB=$(OWN_DIR)/scan_unchained.odb $(OWN_ROAD) scripts/check_floorplan.tcl > $(OWN_DIR)/floorplan_unchained.log 2>&1
 	grep -x "FAIL: 1 scan flip-flops are in no chain" $(OWN_DIR)/floorplan_unchained.log
-	grep -E "^check_floorplan: 1 failures in " $(OWN_DIR)/floorplan_unchained.log
+	grep -E "^check_floorplan: [1-9][0-9]* failures in " $(OWN_DIR)/floorplan_unchained.log
 
 CLOCK_ODB ?= build/final/meadowfoam.odb
 

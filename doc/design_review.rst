@@ -209,12 +209,12 @@ each. A finding whose cover names no release run is still open.
      - After routing, delay cells on the clock pins of 65 capture registers hold setup, and skew rises to 0.781 ns.
      - serious
      - Each clock gate is placed at its registers with a leaf of its own, and the tree holds setup with no delay cell added after routing.
-     - Trials A1 and A2 (2.446 and 2.417 ns insertion, 0.384 and 0.347 ns skew at global route); open until the release run's routed layout
+     - Trials A1 and A2 (2.446 and 2.417 ns insertion, 0.384 and 0.347 ns skew at global route); run R11's routed layout: 2.473 ns insertion, 0.370 ns skew, no delay cell added on a clock pin after routing
    * - RV-8
      - The repair rounds read ``shift``'s worst path 0.10 ns kinder than the sign-off command.
      - serious
      - Every repair round times each mode at each corner from that mode's own constraints.
-     - ``make view-timing`` on run R10's final database gives the sign-off command's worst slack in all six scenes within 0.1 ps; open until the release run
+     - ``make view-timing`` on run R10's final database gives the sign-off command's worst slack in all six scenes within 0.1 ps; on run R11 the final stage's worst setup in ``func`` (+0.3486 ns) equals the sign-off command's (+0.34862 ns)
    * - RV-11
      - The repair rounds' fast parasitics carry 0.786 of nominal capacitance instead of 0.88.
      - serious
@@ -229,7 +229,7 @@ each. A finding whose cover names no release run is still open.
      - With ``tck`` half a period late, chain 0 shifts one bit short, and the path from ``scan_enable`` to the TAP's falling-edge flip-flop is not timed.
      - serious
      - Two latches on the head flip-flop's clock hold ``scan_in[0]`` and ``scan_enable``, and ``shift`` times ``scan_enable``.
-     - ``make check-scan-offset-reverse`` and ``check-scan-head-enable`` on the placed layout (trials H2 and H3); the release run's layout still to come
+     - ``make check-scan-offset-reverse`` and ``check-scan-head-enable`` on the placed layout (trials H2 and H3), and on run R11's final database with ``check-scan-offset-reverse``, ``check-scan-head-enable`` and ``check-scan-head-fault``
    * - RV-14
      - Activ density is 32.84% against the kit's minimum of 35%.
      - minor
@@ -239,7 +239,7 @@ each. A finding whose cover names no release run is still open.
      - Six post-route repair stages each mend what the one before left.
      - minor
      - Timing and design rules close before detailed routing, and one ECO stage and one design-rule pass follow it.
-     - Trial A2 (setup +0.315 ns and hold +0.050 ns in every mode before detailed routing); open until the release run
+     - Trial A2 (setup +0.315 ns and hold +0.050 ns in every mode before detailed routing); run R11, with one ECO stage and one design-rule pass, passes the sign-off command
    * - RV-16
      - The metal revision changed the RTL and the sign-off configuration of the frozen design.
      - minor
@@ -292,4 +292,4 @@ takes up, with the test or run that covers each.
      - The exception on the ``trst_n`` release names a synchronizer that does not exist.
      - minor
      - The reason states the condition that the chip must meet, ``trst_n`` released with ``tck`` stopped, in the constraints, the sign-off configuration and the integration notes.
-     - Reading of ``constraints/crossings.sdc``, the sign-off configuration and the integration notes, section 3
+     - Reading of the reset exception in the crossing constraints, the sign-off configuration and the integration notes, section 3

@@ -51,7 +51,7 @@ and 0.26 ns. The crossing paths have a whole core period of setup.
 
 Table 2 gives the skew between the two pins that the block tolerates, from
 the worst slack of the paths between the two clocks (``make
-clock-pair-skew``, run R7, one corner a session on the hand-off views'
+clock-pair-skew``, run R11, one corner a session on the hand-off views'
 parasitics, in the ``func`` and ``bist`` modes): a later ``axil_aclk``
 takes from the hold slack of the paths from ``clk`` to ``axil_aclk`` and
 from the setup slack of the paths back, and an earlier one the other way
@@ -59,20 +59,20 @@ round. The slacks already allow for the constraints' clock uncertainty
 (0.26 ns for setup, 0.05 ns for hold) and for the block's own trees.
 ``make check-clock-pair-window`` fails when any bound is under 0.25 ns.
 
-.. table:: Table 2. Skew between ``clk`` and ``axil_aclk`` at the pins, run R7
+.. table:: Table 2. Skew between ``clk`` and ``axil_aclk`` at the pins, run R11
 
    ======================  ==============  ==========================================================================================================================
    ``axil_aclk``           Largest skew    Bound by
    ======================  ==============  ==========================================================================================================================
-   later than ``clk``      0.350 ns        hold at the fast corner, ``clk`` to ``axil_aclk``, at ``u_axil_regs/s_axil_rdata[24]``, in ``func`` and ``bist``
-   earlier than ``clk``    0.353 ns        hold at the fast corner, ``axil_aclk`` to ``clk``, at ``u_mbist_ctrl/phase[0]``, in ``func`` and ``bist``
+   later than ``clk``      0.337 ns        hold at the fast corner, ``clk`` to ``axil_aclk``, at ``u_axil_regs/s_axil_rdata[22]``, in ``func`` and ``bist``
+   earlier than ``clk``    0.403 ns        hold at the fast corner, ``axil_aclk`` to ``clk``, at ``u_stream_in/cfg[108]``, in ``func``
    ======================  ==============  ==========================================================================================================================
 
-At the typical corner the bounds are 0.572 ns of lag and 0.608 ns of lead,
-and at the slow corner 0.649 ns of lag (``func``, setup back to ``clk`` at
-``u_stream_in/input_data[31]``) and 1.081 ns of lead. Release 1.0 allowed
-0.138 ns of lag and 0.326 ns of lead (run R5), and run R6 the same fast
-corner bounds as run R7, with 0.406 ns of lag at the slow corner.
+At the typical corner the bounds are 0.544 ns of lag and 0.636 ns of lead,
+and at the slow corner 0.753 ns of lag (``func``, setup back to ``clk`` at
+``s_axis_tready``) and 1.098 ns of lead. Release 1.2 allowed 0.352 ns of
+lag and 0.353 ns of lead at the fast corner (run R10), and release 1.0
+0.138 ns and 0.326 ns (run R5).
 
 The block's Liberty models hold arcs between ports and clock pins only, not
 the paths between the two clocks inside the block, so the chip's timing with
@@ -138,19 +138,18 @@ cases, with the five taps of a rail as the only sources. ``make
 tap-currents`` reads it from the solutions of ``make ir-check``, which takes
 the power of ``make peak-power`` at the typical corner on the routed
 database with its extracted parasitics (specification, section 8.2). The
-figures of Table 4 are release 1.1's (run R7), at 1.25 times 194.22 mW for
-the workload and 141.88 mW for MBIST, from a power check that estimated the
-wire parasitics from the cell positions in that run. At the peak itself each
-current is 1.25 times smaller. The solution gives each grid segment's
+figures of Table 4 are release 1.3's (run R11), at 1.25 times 174.33 mW for
+the workload and 146.87 mW for MBIST. At the peak itself each current is
+1.25 times smaller. The solution gives each grid segment's
 current without its direction, so a tap's figure is the sum over the
 segments that cross its outline, an upper bound where current passes
-through: the ``VDD`` taps add up to 202.40 mA in the workload case and
-147.88 mA with MBIST, the ``VSS`` taps to 210.91 and 154.07 mA (run R5's
-``VDD`` taps added up to 203.27 mA against a load of 203.16 mA). The sign-off
+through: the ``VDD`` taps add up to 181.67 mA in the workload case and
+153.06 mA with MBIST, against loads of 181.59 and 152.99 mA, and the ``VSS``
+taps to 189.30 and 159.46 mA. The sign-off
 command measures no tap current, and its drop rests on its own power figure
 and extraction.
 
-.. list-table:: Table 4. Supply taps and their current at 1.25 times peak, run R7
+.. list-table:: Table 4. Supply taps and their current at 1.25 times peak, run R11
    :header-rows: 1
 
    * - Tap
@@ -161,49 +160,49 @@ and extraction.
      - ``VSS``, MBIST
    * - South-east corner
      - 0 to 20
-     - 25.90 mA
-     - 25.08 mA
-     - 19.22 mA
-     - 18.55 mA
+     - 23.50 mA
+     - 22.72 mA
+     - 20.22 mA
+     - 19.47 mA
    * - One quarter
      - 632.6 to 652.6
-     - 63.24 mA
-     - 63.89 mA
-     - 46.14 mA
-     - 46.69 mA
+     - 57.16 mA
+     - 57.67 mA
+     - 48.03 mA
+     - 48.61 mA
    * - One half
      - 1,275.2 to 1,295.2
-     - 30.30 mA
-     - 28.86 mA
-     - 22.03 mA
-     - 21.00 mA
+     - 26.97 mA
+     - 25.69 mA
+     - 22.62 mA
+     - 21.57 mA
    * - Three quarters
      - 1,917.8 to 1,937.8
-     - 59.52 mA
-     - 65.97 mA
-     - 43.36 mA
-     - 48.05 mA
+     - 53.14 mA
+     - 58.96 mA
+     - 44.60 mA
+     - 49.48 mA
    * - North-east corner
      - 2,550.4 to 2,570.4
-     - 23.44 mA
-     - 27.11 mA
-     - 17.14 mA
-     - 19.78 mA
+     - 20.91 mA
+     - 24.25 mA
+     - 17.59 mA
+     - 20.34 mA
 
 Since the two pins of a height lie side by side, a chip strap on TopMetal2
 that runs east-west can reach only one rail's tap at a given height from
 one side: ``VSS`` from the east edge and ``VDD`` from the west, or the two
-rails at heights offset within the 20 um of the pins. The largest tap
-current, 65.97 mA (``VSS``, three quarters) at 1.25 times the workload
-peak, needs at least 10 TopVia2 cuts under 70% of the kit's limit of 10 mA
+rails at heights offset within the 20 um of the pins. The array below is
+sized for release 1.1's largest tap current, 65.97 mA (``VSS``, three
+quarters) at 1.25 times the workload peak (run R7), above release 1.3's
+58.96 mA. That current needs at least 10 TopVia2 cuts under 70% of the kit's limit of 10 mA
 a cut. A full array over the 20 x 20 um overlap holds 100 cuts and keeps
 the via drop under 1 mV, and it should be used.
 
-The instance powers behind Table 4 rest on wires estimated from placement.
-With extracted parasitics, which the power check reads from release 1.3 on,
-each tap of release 1.3's first final database carries about 4% more than on
-the estimate, at most 59.20 mA (``VSS``, three quarters), still under the
-current for which the array above is sized (Run W2 record).
+The instance powers behind Table 4 rest on the routed database's extracted
+parasitics. On the wires estimated from placement, which release 1.2's
+figures used, each tap of release 1.3's first final database carries about
+4% less (Run W2 record).
 
 The block's grid covers 21% of the die on TopMetal1, under the kit's global
 minimum density of 25% (TM1.c). The block's own fill adds TopMetal1 outside

@@ -752,6 +752,16 @@ parasitics.
      - 0
      - 57%
      - Trials A3 to A5
+   * - R11
+     - ``d3c1eb1``
+     - release run of release 1.3: ``make signoff`` from a clean checkout in a build folder that started empty (stages from global placement on at ``8c3abbf``), then ``--release``; SIGNOFF PASS, 29 checks pass, ``--release`` 30; sign-off power 148.16 mW; clk 2.473 ns insertion, 0.370 ns skew
+     - +0.349
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 57%
+     - Run R11
 
 Own checks on the placed netlist are recorded in Own Checks on the Placed
 Netlist (runs C1 and C2): the reset X check and the netlist MBIST pass, the

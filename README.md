@@ -9,24 +9,46 @@ and leave on a 96-bit AXI4-Stream at 115 MHz. The block is one flat macro in
 IHP SG13G2 with ten 512 x 64 single-port SRAMs as line buffers, an AXI4-Lite
 register file, March C- memory BIST, an IEEE 1149.1 TAP and full scan.
 
-![Routed layout](runs/release_1_2_r10/layout.png)
+![Routed layout](runs/release_1_3_r11/layout.png)
 
-The picture shows the routed layout of run R10, the release run of release
-1.2 at commit `cba0cb3`: the SRAM column on the east edge in five facing
-pairs, the channel cells between them, and the logic band to the west in
-data-flow order (gain merge at the top, white reconstruction, color
-reconstruction, and the register file, TAP and MBIST along the south
-edge). Release 1.2 changes only the metal and vias of the few wires along
-the west edge that
-[the change picture](runs/release_1_2_r10/change.png) shows.
+The picture shows the routed layout of run R11, the release run of release
+1.3: the SRAM column on the east edge in five facing pairs, the channel
+cells between them, and the logic band to the west in data-flow order (gain
+merge at the top, white reconstruction, color reconstruction, and the
+register file, TAP and MBIST along the south edge). Release 1.2's layout is
+in [its record's picture](runs/release_1_2_r10/layout.png).
 
 ## Status
 
-Release 1.3 is being built on `main` and is not signed off: no release run
-has been made. Its RTL, tests and flow stages are in place, trials A1 and
-A2 (section Release 1.3) took its RTL through the new placement, clock tree
-and routing, and a first final database has been measured by the power
-checks alone (Run W2 record). The last signed-off release is 1.2.
+Release 1.3 is signed off on run R11, made at commit `d3c1eb1`. The
+commits after it change documents, records and the pending list only, and
+the figures below come from that run. It is a new layout on all layers with release
+1.2's function, with the line buffers holding one line a macro, and with the
+MBIST handshake mended so that a TAP request that was served starts no
+second run at a release of `rst_n`. Its release run, R11, is `make signoff`
+from a clean checkout with a build folder that started empty, on the
+machine's 15 cores. The clone was made at `318643b`, where synthesis, the
+floorplan and the power grid ran, and was pulled to each later commit that
+changed a stage's input. Every stage from global placement on ran at
+`8c3abbf`, whose change of scan stitching reran placement and everything
+after it (trials A4 and A5 had run in the same folder before). `make
+signoff` at `d3c1eb1`, whose commits after `8c3abbf` change no stage input,
+found every stage's stamp current and gave `SIGNOFF
+PASS meadowfoam: 29 passed; not applicable: frozen, rebuilt, levels, faults,
+record`. `signoff run signoff/meadowfoam.toml --release` on its build folder
+gave `SIGNOFF PASS meadowfoam: 30 passed; not applicable: frozen, rebuilt,
+levels, faults`. The own scripts beside it gave 53 of 54 verdicts PASS. The
+fault target of the floorplan check (`check-scan-floorplan-fault`) failed
+on its own expectation: its copy with `IN_STALL` off its chain failed the
+floorplan check as it must, but with two failures where the target expected
+one, since chain 0 now holds 1,071 registers and the copy also leaves the
+chains unbalanced. The expectation is corrected after the run, and the
+target, run again alone on run R11's database, passes. `make signoff`
+therefore ended with exit status 2. Every other own check passes, the scan
+shift with both offsets of `tck` and the MBIST on the final netlist among
+them (Run R11 record, in
+`runs/release_1_3_r11/record.rst`). Its `ID` and IDCODE are release 1.2's, so software
+cannot tell the two apart.
 
 Release 1.2 is commit `cba0cb3`, signed off on run R10, and its figures
 below come from that run. Its release run, R10, is `make signoff` once
@@ -85,44 +107,44 @@ rounds repair to 90% of each slew and capacitance limit, every SRAM output
 included. On run R7 no slew or capacitance pin is over that margin after
 the last round.
 
-Table 1 compares the two release runs. Figures come from the sign-off
+Table 1 compares the release runs. Figures come from the sign-off
 command and the own checks of each run unless the row names another run.
 
-| Target | Specification | Release 1.0, run R5 | Release 1.1, run R7 | Release 1.2, run R10 |
-|---|---|---|---|---|
-| Throughput | 2 pixels a clock | 2.0 | 2.0 | 2.0 |
-| Latency beyond four line times | at most 40 clocks, same every frame | 31 clocks | 31 clocks | 31 clocks |
-| Color reconstruction, window to RGB | at most 12 clocks | 11 clocks | 11 clocks | 11 clocks |
-| Testbench runs on RTL | all pass | 14 of 14 | 14 of 14 (the locked testbench) | 15 of 15 (`in_stall` added) |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 (same survivors) | 28 of 30, 19 of 20 (same survivors) |
-| Line and branch coverage | 90% | 98.5%, 96.1% | 98.5%, 96.1% | 98.5%, 96.1% |
-| Clock gates in series | at most one (this release) | two, 1,846 registers | one, no register behind two | one (release 1.1's layout) |
-| Logic cells after synthesis | about 50,000 (ceiling 64,000) | 53,717 | 53,860 (+143, ABC's mapping of the untouched datapath) | release 1.1's 53,860 in the layout; 53,887 for the changed RTL alone (`make rtl-synth`, the reference of `equiv`) |
-| Spare cells | about 2% of the logic cells | none | 1,120 in 80 clusters, with 400 tie cells | 36 of the 1,120 used, in 13 of the 80 clusters |
-| Placed cells, utilization | 53% at floorplan | 62,210, 56.3% | 64,309, 57.0% (spare and tie cells 1,520 and 0.48 points) | release 1.1's: no cell added, removed, moved or resized |
-| Global route overflow, router violations | none | 0, 0 | 0, 0 | 0, 0 (69 changed nets) |
-| DRC and LVS | no marker, no mismatch | clean, match | clean, match | clean, match |
-| Setup, slow corner, `func` / `bist` / `shift` | not negative | +0.153 / +0.165 / +0.349 ns | +0.231 / +0.339 / +0.336 ns | +0.231 / +0.339 / +0.336 ns, the same paths |
-| Hold, fast corner, `func` / `bist` / `shift` | not negative | +0.023 / +0.023 / +0.039 ns | +0.050 / +0.053 / +0.050 ns | +0.050 / +0.053 / +0.050 ns, the same paths; through the change +0.088 / +0.077 ns |
-| Hold, typical and slow corners, `func` | not negative | +0.070, +0.126 ns | +0.100, +0.181 ns | +0.100, +0.181 ns |
-| Slew, capacitance, fanout | within the Liberty and SDC limits; 90% of slew and capacitance (this release) | met; closest 2.476 ns of 2.507 and 63.82 fF of 64 | met, and no pin over 90% of its limit in the flow's view after the last round: closest slew 0.526 ns of 0.595 at an SRAM input (margin 0.536), closest capacitance 56.8 fF of 64 at an SRAM output (margin 57.6) | met, and the same closest pins (0.526 ns of 0.595, 56.8 fF of 64) |
-| Clock-pin slew, typical corner | at most 150 ps | 83.6 ps | 99.4 ps | 99.4 ps |
-| `clk` insertion and skew, slow corner (own clock report) | 2.5 and 0.4 ns (aim) | 3.333 and 0.542 ns | 3.445 and 0.781 ns, **aim not met** (0.497 ns in run R6's tree without the later capture clocks) | 3.445 and 0.781 ns, **aim not met** |
-| Clock tree power, typical corner, workload | falls (this release) | 27.73 mW | 26.37 mW | 26.37 mW |
-| Peak power, typical corner | (plan: 136 mW) | 195.06 mW workload, 143.35 mW MBIST | 194.22 mW workload, 141.88 mW MBIST | 194.23 mW workload, 141.89 mW MBIST |
-| Power on the sign-off basis | | 180.53 mW, clock 34.38 mW | 179.89 mW, clock 33.30 mW | 179.91 mW, clock 33.30 mW |
-| Static drop at 1.25 times peak, workload | 24 mV a rail | 10.24 mV VDD, 11.41 mV VSS | 10.40 mV VDD, 11.43 mV VSS | 10.40 mV VDD, 11.43 mV VSS |
-| Static drop at 1.25 times peak, MBIST | 24 mV a rail | 6.21, 6.96 mV | 6.09, 6.81 mV | 6.09, 6.82 mV |
-| Static drop at the workload's power | locked limit 1.6% | 9.01 mV (0.75%) | 9.07 mV (0.76%) | 9.08 mV (0.76%) |
-| Highest current density, workload (VDD / VSS) | under 70% of the DC limit | Metal1 67.2% / 55.9% | Metal1 65.0% / 59.7% | Metal1 65.0% / 59.8% |
-| Clock pair window (`axil_aclk` lag / lead, worst corner) | at least 0.25 ns each way (this release) | 0.138 / 0.326 ns | 0.350 / 0.353 ns (fast corner; 0.649 / 1.081 ns slow, 0.572 / 0.608 ns typical) | 0.352 / 0.353 ns (fast corner; 0.640 / 1.081 ns slow, 0.575 / 0.608 ns typical) |
-| Current through one supply tap, 1.25 times peak | (integration notes, section 4) | 63.71 mA VDD, 66.19 mA VSS | 63.24 mA VDD, 65.97 mA VSS | 63.24 mA VDD, 65.98 mA VSS |
-| Metal density, routed GDS | kit's maximums | not measured | every maximum met; Metal5 54.03%, worst window 72.45%; Metal1 to Metal4 under their minimums even after the kit's fill | as release 1.1's within 0.04 points; with the block's own fill every minimum and maximum met (closest Metal3, 40.21% block, 30.68% least window) |
-| Scan shift through eight chains | pass | pass | pass, spare flip-flops off the chains | pass; the two flip-flops of the change off the chains |
-| MBIST on the final netlist | pass on every macro | pass | pass | pass; register tests on the final netlist pass |
-| Gate equivalence against release 1.0 | proved (this release) | | proved for all three units; a copy with the unit enable dropped fails | proved, as release 1.1 |
-| CI (`make ci`, clean clone, empty HOME) | under 20 minutes | 442 s at `964d380`; 385 s at `5f46f53` on run R8's machine, idle | 423 s at `f9bd840` on run R8's machine, idle (641 s at `6c372b0` beside run R7's first stages, 480 s at `ed5e40b` beside run R8's) | 705 s at `a746c0d` beside run R9's first stages; 577 s at `cba0cb3` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed; `--release` SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed (`frozen` on release 1.1's base); `--release` SIGNOFF PASS, 31 passed |
+| Target | Specification | Release 1.0, run R5 | Release 1.1, run R7 | Release 1.2, run R10 | Release 1.3, run R11 |
+|---|---|---|---|---| --- |
+| Throughput | 2 pixels a clock | 2.0 | 2.0 | 2.0 | 2.0 |
+| Latency beyond four line times | at most 40 clocks, same every frame | 31 clocks | 31 clocks | 31 clocks | 31 clocks |
+| Color reconstruction, window to RGB | at most 12 clocks | 11 clocks | 11 clocks | 11 clocks | 11 clocks |
+| Testbench runs on RTL | all pass | 14 of 14 | 14 of 14 (the locked testbench) | 15 of 15 (`in_stall` added) | 15 of 15 (the locked testbench) |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 (same survivors) | 28 of 30, 19 of 20 (same survivors) | 29 of 30, 19 of 20 |
+| Line and branch coverage | 90% | 98.5%, 96.1% | 98.5%, 96.1% | 98.5%, 96.1% | 98.5%, 96.1% |
+| Clock gates in series | at most one (this release) | two, 1,846 registers | one, no register behind two | one (release 1.1's layout) | one |
+| Logic cells after synthesis | about 50,000 (ceiling 64,000) | 53,717 | 53,860 (+143, ABC's mapping of the untouched datapath) | release 1.1's 53,860 in the layout; 53,887 for the changed RTL alone (`make rtl-synth`, the reference of `equiv`) | 54,256 (line buffers one line a macro, `IN_STALL` and the handshake's pending flag) |
+| Spare cells | about 2% of the logic cells | none | 1,120 in 80 clusters, with 400 tie cells | 36 of the 1,120 used, in 13 of the 80 clusters | 1,120 in 80 clusters, with 400 tie cells, all unused |
+| Placed cells, utilization | 53% at floorplan | 62,210, 56.3% | 64,309, 57.0% (spare and tie cells 1,520 and 0.48 points) | release 1.1's: no cell added, removed, moved or resized | 64,202, 57% |
+| Global route overflow, router violations | none | 0, 0 | 0, 0 | 0, 0 (69 changed nets) | 0, 0 |
+| DRC and LVS | no marker, no mismatch | clean, match | clean, match | clean, match | clean, match |
+| Setup, slow corner, `func` / `bist` / `shift` | not negative | +0.153 / +0.165 / +0.349 ns | +0.231 / +0.339 / +0.336 ns | +0.231 / +0.339 / +0.336 ns, the same paths | +0.349 / +0.378 / +0.880 ns |
+| Hold, fast corner, `func` / `bist` / `shift` | not negative | +0.023 / +0.023 / +0.039 ns | +0.050 / +0.053 / +0.050 ns | +0.050 / +0.053 / +0.050 ns, the same paths; through the change +0.088 / +0.077 ns | +0.051 / +0.051 / +0.051 ns |
+| Hold, typical and slow corners, `func` | not negative | +0.070, +0.126 ns | +0.100, +0.181 ns | +0.100, +0.181 ns | +0.104, +0.208 ns |
+| Slew, capacitance, fanout | within the Liberty and SDC limits; 90% of slew and capacitance (this release) | met; closest 2.476 ns of 2.507 and 63.82 fF of 64 | met, and no pin over 90% of its limit in the flow's view after the last round: closest slew 0.526 ns of 0.595 at an SRAM input (margin 0.536), closest capacitance 56.8 fF of 64 at an SRAM output (margin 57.6) | met, and the same closest pins (0.526 ns of 0.595, 56.8 fF of 64) | met, and no pin over 90% of its limit in the flow's view: closest slew 0.521 ns of 0.595 at an SRAM BIST input, closest capacitance 56.4 fF of 64 at an SRAM output |
+| Clock-pin slew, typical corner | at most 150 ps | 83.6 ps | 99.4 ps | 99.4 ps | 56.2 ps |
+| `clk` insertion and skew, slow corner (own clock report) | 2.5 and 0.4 ns (aim) | 3.333 and 0.542 ns | 3.445 and 0.781 ns, **aim not met** (0.497 ns in run R6's tree without the later capture clocks) | 3.445 and 0.781 ns, **aim not met** | 2.473 and 0.370 ns, aim met |
+| Clock tree power, typical corner, workload | falls (this release) | 27.73 mW | 26.37 mW | 26.37 mW | 33.88 mW on extracted parasitics (the placement estimate read 26.37 mW for release 1.2) |
+| Peak power, typical corner | (plan: 136 mW) | 195.06 mW workload, 143.35 mW MBIST | 194.22 mW workload, 141.88 mW MBIST | 194.23 mW workload, 141.89 mW MBIST | 174.33 mW workload, 146.87 mW MBIST, on extracted parasitics (release 1.2's method, wires estimated from placement, is not run) |
+| Power on the sign-off basis | | 180.53 mW, clock 34.38 mW | 179.89 mW, clock 33.30 mW | 179.91 mW, clock 33.30 mW | 148.16 mW |
+| Static drop at 1.25 times peak, workload | 24 mV a rail | 10.24 mV VDD, 11.41 mV VSS | 10.40 mV VDD, 11.43 mV VSS | 10.40 mV VDD, 11.43 mV VSS | 10.40 mV VDD, 11.44 mV VSS (extracted parasitics) |
+| Static drop at 1.25 times peak, MBIST | 24 mV a rail | 6.21, 6.96 mV | 6.09, 6.81 mV | 6.09, 6.82 mV | 6.59, 7.47 mV (extracted parasitics) |
+| Static drop at the workload's power | locked limit 1.6% | 9.01 mV (0.75%) | 9.07 mV (0.76%) | 9.08 mV (0.76%) | 8.54 mV (0.71%) |
+| Highest current density, workload (VDD / VSS) | under 70% of the DC limit | Metal1 67.2% / 55.9% | Metal1 65.0% / 59.7% | Metal1 65.0% / 59.8% | Metal1 53.5% / 53.9% (extracted parasitics) |
+| Clock pair window (`axil_aclk` lag / lead, worst corner) | at least 0.25 ns each way (this release) | 0.138 / 0.326 ns | 0.350 / 0.353 ns (fast corner; 0.649 / 1.081 ns slow, 0.572 / 0.608 ns typical) | 0.352 / 0.353 ns (fast corner; 0.640 / 1.081 ns slow, 0.575 / 0.608 ns typical) | 0.337 / 0.403 ns (fast corner; 0.753 / 1.098 ns slow, 0.544 / 0.636 ns typical) |
+| Current through one supply tap, 1.25 times peak | (integration notes, section 4) | 63.71 mA VDD, 66.19 mA VSS | 63.24 mA VDD, 65.97 mA VSS | 63.24 mA VDD, 65.98 mA VSS | 57.16 mA VDD, 58.96 mA VSS (extracted parasitics) |
+| Metal density, routed GDS | kit's maximums | not measured | every maximum met; Metal5 54.03%, worst window 72.45%; Metal1 to Metal4 under their minimums even after the kit's fill | as release 1.1's within 0.04 points; with the block's own fill every minimum and maximum met (closest Metal3, 40.21% block, 30.68% least window) | every maximum met; Metal5 53.98%, worst window 71.76%; Metal1 to Metal4 under their minimums even after the kit's fill, as before |
+| Scan shift through eight chains | pass | pass | pass, spare flip-flops off the chains | pass; the two flip-flops of the change off the chains | pass, with both offsets of `tck`; spare flip-flops off the chains |
+| MBIST on the final netlist | pass on every macro | pass | pass | pass; register tests on the final netlist pass | pass on all ten macros; register tests on the final netlist pass |
+| Gate equivalence against release 1.0 | proved (this release) | | proved for all three units; a copy with the unit enable dropped fails | proved, as release 1.1 | proved for all three units; a copy with the unit enable dropped fails |
+| CI (`make ci`, clean clone, empty HOME) | under 20 minutes | 442 s at `964d380`; 385 s at `5f46f53` on run R8's machine, idle | 423 s at `f9bd840` on run R8's machine, idle (641 s at `6c372b0` beside run R7's first stages, 480 s at `ed5e40b` beside run R8's) | 705 s at `a746c0d` beside run R9's first stages; 577 s at `cba0cb3` | 1,216 s at `d3c1eb1` beside run R11's sign-off run and own checks |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed; `--release` SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed (`frozen` on release 1.1's base); `--release` SIGNOFF PASS, 31 passed | SIGNOFF PASS, 29 passed (record not applicable: the first recorded run of this layout); `--release` SIGNOFF PASS, 30 passed |
 
 Figures that got worse in release 1.1, with their cause:
 
@@ -166,16 +188,16 @@ path into `u_stream_in/input_data[31]`, whose `tvalid` input now carries
 the stall term's wire, and the fast corner's rises by 2 ps. Slack is
 release 1.1's on the same paths in every mode and corner.
 
-## Release 1.3 (in progress)
+## Release 1.3
 
 Release 1.3 is a new base on all layers with release 1.2's function, and
-its job is power: the workload peak at the typical corner must fall from
+its job was power: the workload peak at the typical corner was to fall from
 194.23 mW to 170 mW or less, with every other target kept (architecture,
 section 12). Run W1 split release 1.2's workload peak by unit and class
 (`make power-split`, Run W1 record): the ten macros take 88.0 mW, 46.0 mW
 of it in five writes a clock, the registers' clock pins 34.9 mW and the
 clock network 24.9 mW. The specification's power budget (section 8.5)
-comes from it. What is in place on `main`:
+comes from it. Release 1.3 holds:
 
 - Line buffers hold one line a macro (specification, section 4.1): two
   beats a word, line L in slot L mod N from a line count of its own, five
@@ -209,7 +231,23 @@ comes from it. What is in place on `main`:
   design-rule pass follow the route (`5_3_eco`, `5_4_drc`); the six
   post-route stages and the metal-change stages of release 1.2 are gone
   from the chain.
-- The block's fill adds Activ (review finding RV-14): `make metal-fill`
+- The MBIST handshake keeps a served TAP request served across `rst_n`
+  (review finding RV-17). The request synchronizer, the acknowledge and a
+  pending flag on `clk` are reset by `trst_n` alone, the acknowledge follows
+  the request, and the flag carries a rising request to the next clock out
+  of core reset. `make check-tap-reset` passes its eight cases, and fails on
+  the handshake as it was and on an acknowledge held through the reset.
+- Every SPEF that the project writes declares the divider `|` and escapes
+  each slash in a name, and every session that reads one stops on a reader
+  warning or a loaded driver left without parasitics (RV-18). The repair
+  after routing had read the tree's 1,095 buffer nets without wire (Trials
+  A3 to A5 record, section 3).
+- The power checks read a nominal extraction of the routed database
+  (RV-19, Run W2 record).
+- Scan stitching keeps a synchronizer's first stage off the end of each
+  clock's run in a chain, where it would drive a lockup latch.
+- The block's fill adds Activ (review finding RV-14), outside the release
+  chain: `make metal-fill`
   swaps filler cells for the kit's decap cells in a copy of the database up
   to 36% Activ and draws Activ fill beside the metal fill, kept 2 um from
   clock wires. On release 1.2's layout (trials D1 to D5) the kit's DRC on
@@ -257,6 +295,7 @@ network. Run W2 measured a final database of release 1.3, built from
 `5510029`, both ways, and Table 3 gives the figures. The drop passes, but
 on the extraction the workload peak misses the release's 170 mW, and on
 both bases one VSS followpin of the band misses the current-density bar.
+Run R11's layout meets it (Table 1).
 
 | Figure at the typical corner | Estimated wires | Extracted parasitics |
 |---|---|---|
@@ -266,6 +305,25 @@ both bases one VSS followpin of the band misses the current-density bar.
 | Worst drop at 1.25 times peak, MBIST (VDD / VSS) | 6.15 / 6.99 mV | 6.57 / 7.43 mV |
 | Highest Metal1 density, workload (VDD / VSS), bar 70% | 57.9% / **78.9%** | 61.2% / **83.3%** at x 829.48, y 1,988.28 um |
 | Largest tap current at 1.25 times the workload peak | 56.80 mA | 59.20 mA (`VSS`, three quarters) |
+
+Run R11 is release 1.3's release run (Run R11 record). Against release 1.2
+(run R10) it reads setup +0.349 / +0.378 / +0.880 ns in `func` / `bist` /
+`shift` at the slow corner and hold +0.051 ns at the fast corner in every
+mode, by the sign-off command, and no slew or capacitance pin over 90% of
+its limit. The `clk` tree has 2.473 ns of insertion delay and 0.370 ns of
+skew among the registers at the slow corner (own clock report), inside the
+aim of 2.5 and 0.4 ns, with no delay cell added on a clock pin after
+routing. The sign-off command's power is 148.16 mW against 179.91 mW. The
+project's power check, now on extracted parasitics, gives 174.33 mW for the
+workload and 146.87 mW for MBIST. The workload figure misses the release's
+aim of 170 mW, by 4.33 mW on this basis (Run W2 record compares the two
+bases). The drop at 1.25 times peak is 11.44 mV at most and the densest
+Metal1 segment carries 53.9% of its DC limit. Trials A3 to A5 (Trials A3 to
+A5 record) found why capture outputs of the merged odd pair stayed over
+their capacitance limit after both repair passes (their antenna diodes
+stayed on the flip-flop's net), that the repair after routing read the
+tree's buffer nets without wire, and the two crossing faults that the
+sign-off command found on trial A5.
 
 ## Release 1.2
 
@@ -482,67 +540,53 @@ when the content of its inputs changes.
 
 ## Open
 
-Release 1.3, on `main`:
+Release 1.3 (run R11):
 
-- No release run. The new RTL has been taken through detailed routing, the
-  ECO stage and the design-rule pass (trial A2, the last two started by
-  hand). A first final database has been through the power checks alone
-  (run W2); the sign-off command, the other own checks on a routed layout,
-  the fill, DRC and LVS have not run on release 1.3.
-  After the design-rule pass, 14 capture flip-flop outputs of the merged
-  and white macros are over the design-rule margin, one over its
-  capacitance limit (0.3757 of 0.30 pF), which neither repair pass
-  buffers.
-- The workload peak of trial A1 is 168.17 mW at global route, 1.83 mW under
-  the limit, before the repair after routing and its hold buffers (0.80 mW
-  in release 1.2). The clock network takes 2.61 mW more than release 1.2's,
-  since the new tree builds its branches from `sg13g2_buf_16`; trial N7
-  (`sg13g2_buf_8`) measured 2.82 mW less on release 1.1's placement, with
-  0.08 ns more insertion. Macro addresses and write data follow the beat on
-  idle clocks (1.20 mW more macro idle power than release 1.2), and the
-  configuration copies are not gated (2.2 mW estimated, run W1). None of
-  these was built.
-- On extracted parasitics the workload peak of release 1.3's first final
-  database is 175.08 mW, 5.08 mW over the limit of 170 mW, with the clock
-  network at 33.06 mW (Run W2 record). The budget of the specification,
-  section 8.5, was set on the placement estimate.
-- On that database the VSS followpin between gain merge's `out_data[29]`
-  and `out_data[14]` registers (x 829.48, y 1,988.28 um) carries 83.3% of
-  the Metal1 DC limit at 1.25 times the workload peak, over the bar of 70%
-  (78.9% on the placement estimate), and `make ir-check` fails. The grid is
-  unchanged. Stacked vias every 20 um instead of 40 um along the band's
-  east rows, or Metal2 straps over the followpins there, would take the 16%
-  needed; either is a change of the grid for review (`signoff/pending`,
-  `grid_current_density`).
-- The flow's stages `5_3_eco`, `5_4_drc` and `6_final` read the files of
-  `flow/scripts/extract.tcl` under the divider `|`, and on release 1.3 they
-  lose the 1,095 clock nets whose tree buffers are named with an escaped
-  slash (STA-1648 and STA-1650 up to the message limit in each stage's
-  log), so their repair and timing see those nets without wire. Read under
-  `/`, the same names are found (Run W2 record, section 7).
-- 76 of the 640 `A_DOUT` bits, on merged and white macros, reach their
-  capture flip-flop through one or two buffers, with the flip-flop up to
-  about 600 um from its pin, because its only load is now a slot
-  multiplexer in the band (trial Q1, section 5). The architecture wants
-  every capture flip-flop at its pin. Holding them at their pins during
-  global placement overflowed the merged odd channel's mouth (2,833
-  overflows, trial Q1, section 6), and that trial was not kept.
-- The `clk` tree meets its aim at global route on trial A1 (2.446 ns and
-  0.384 ns, 16 ps under the skew aim), but not yet on a routed layout, and
-  setup without delay cells on clock pins after routing is not yet shown
-  (`signoff/pending`, `clock_tree`).
-- The scan head latches are shown on placed layouts only (trials H2, H3).
+- The workload peak is 174.33 mW on extracted parasitics, 4.33 mW over the
+  release's aim of 170 mW, with the clock network at 33.88 mW. The budget
+  of the specification, section 8.5, was set on the placement estimate,
+  which reads the clock network about 6 mW light (Run W2 record). Trial
+  N7's lighter tree cells (2.82 mW less on release 1.1's placement), macro
+  addresses and write data held on idle clocks (about 1.2 mW) and gated
+  configuration copies (2.2 mW estimated, run W1) were not built.
+- On trial A3's placement a VSS followpin of the band, between gain merge's
+  `out_data[29]` and `out_data[14]` registers, carried 83.3% of the Metal1
+  DC limit at 1.25 times the workload peak, over the bar of 70% (Run W2
+  record). Run R11's placement keeps every segment at 53.9% or less. The
+  grid is unchanged, so a later placement can meet that hot spot again.
+  Stacked vias every 20 um instead of 40 um along the band's east rows, or
+  Metal2 straps over the followpins there, would give the margin.
+- The pending flag of the TAP handshake is high for one clock outside core
+  reset before a run starts. A `trst_n` assertion in that clock clears it
+  asynchronously to `clk` and could start the sequencer on some of its
+  flip-flops only. Zero-delay simulation cannot show it, and it is not
+  tested.
+- Found beside the document corrections and left as they are: the input
+  stage holds `s_axis_tready` low through the tail of a frame whenever the
+  live line length or frame height differs from the frame's, not only while
+  a start of frame waits; a `START` write whose pulse meets the third `clk`
+  edge after the release of `rst_n` is ignored or taken a clock late; and a
+  TAP capture of `MBIST_STATUS` after a long stop of `tck` still shows the
+  status from before the stop.
+- 76 of the 640 `A_DOUT` bits, on merged and white macros, reached their
+  capture flip-flop through one or two buffers on trial Q1's placement,
+  with the flip-flop up to about 600 um from its pin, because its only
+  load is a slot multiplexer in the band. The architecture wants every
+  capture flip-flop at its pin. Holding them at their pins during global
+  placement overflowed the merged odd channel's mouth (trial Q1, section
+  6). Run R11's placement was not measured for it.
 - Mutants on the new RTL: two survivors, a high gradient bit of white
   reconstruction's direction choice (`rtl/white_recon.sv`, `level_1[101]`
   bit 15) that a texture whose two direction gradients differ at that bit
   would catch, and the gain merge window's `newest_pos` register without
   its reset, which is loaded on every shift and read only behind a reset
-  valid flag; the locked testbench cannot be changed in this release.
-- The fill with Activ (trials D1 to D5) ran on release 1.2's layout, not
-  yet on release 1.3's, and the release GDS of the chain is still the
-  unfilled one; the sign-off command's extraction does not see GDS fill, so
-  the fill's timing stands beside its figures as an estimate (review
-  findings RV-12 and RV-14).
+  valid flag. The locked testbench cannot be changed.
+- The fill with Activ is outside the release chain, and the release GDS is
+  unfilled, with Activ at 32.85% against the kit's minimum of 35% (AFil.g).
+  On trial A3's layout the grounded fill took `func` setup at the slow
+  corner from +0.027 to -0.002 ns (`make metal-fill-timing` fails). The
+  fill targets did not run on run R11's layout (review findings RV-12 and
+  RV-14).
 
 Release 1.2 (run R10), which release 1.3 does not change:
 
