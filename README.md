@@ -21,8 +21,9 @@ in [its record's picture](runs/release_1_2_r10/layout.png).
 ## Status
 
 Release 1.3 is signed off on run R11, made at commit `d3c1eb1`. The
-commits after it change documents, records and the pending list only, and
-the figures below come from that run. It is a new layout on all layers with release
+commits after it change documents, records, the pending list and the
+expected output of one fault target only, and the figures below come from
+that run. It is a new layout on all layers with release
 1.2's function, with the line buffers holding one line a macro, and with the
 MBIST handshake mended so that a TAP request that was served starts no
 second run at a release of `rst_n`. Its release run, R11, is `make signoff`
