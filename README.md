@@ -326,6 +326,16 @@ stayed on the flip-flop's net), that the repair after routing read the
 tree's buffer nets without wire, and the two crossing faults that the
 sign-off command found on trial A5.
 
+Figures that got worse in release 1.3, with their cause where it is known:
+the fast corner's clock pair lag falls from 0.352 to 0.337 ns, still over
+the 0.25 ns it must allow, at `u_axil_regs/s_axil_rdata[22]` on the new
+layout (not analysed further); the largest tap current and the drops are
+now computed on extracted parasitics, which read about 4% more current than
+release 1.2's placement estimate (Run W2 record), so the workload drop on
+`VSS` is 0.01 mV above release 1.2's; CI took 1,216 s at `d3c1eb1` beside
+run R11's own checks, against 577 s at `cba0cb3`, with three more steps
+(the TAP reset testbench) and a loaded machine, and was not timed idle.
+
 ## Release 1.2
 
 Release 1.2 is the first metal revision: a change of function made with the
