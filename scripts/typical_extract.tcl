@@ -23,10 +23,6 @@ if {![file exists $env(TYPICAL_SPEF)]} {
   error "typical_extract: no parasitics written for $env(TYPICAL_ODB)"
 }
 
-# The file keeps the writer's divider "/", and the power checks read it under
-# the session's own "/". The tree stage names its buffers and nets with an
-# escaped slash (clkbuf_leaf_0_u_color_recon\/gated_clk), and a session that
-# reads under "|", as the flow does with extract.tcl's files, finds none of
-# those nets (STA-1648, STA-1650), 1,095 clock nets on release 1.3's routed
-# database.
+# The file declares the divider "|" and escapes every slash in a name, and the
+# power checks read it back with read_flat_spef (flow/scripts/flat_spef.tcl).
 puts "typical_extract: $env(TYPICAL_SPEF)"
