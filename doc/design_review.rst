@@ -287,7 +287,7 @@ takes up, with the test or run that covers each.
      - The power behind the drop, current-density and tap-current checks rests on wire estimated from placement, which reads the clock network about 6 mW light.
      - serious
      - The power checks read a nominal extraction of the routed database.
-     - ``make peak-power``, ``ir-check``, ``tap-currents`` and ``power-split`` with their ``-spef-fault`` variants (Run W2 record); the densest Metal1 followpin misses the 70% bar and is listed open
+     - ``make peak-power``, ``ir-check``, ``tap-currents`` and ``power-split`` with their ``-spef-fault`` variants (Run W2 record); on run R11 the densest Metal1 followpin carries 53.9% of its DC limit, and a placement that takes one over the 70% bar is a risk of the specification, section 9
    * - RV-20
      - The exception on the ``trst_n`` release names a synchronizer that does not exist.
      - minor

@@ -11,8 +11,8 @@ Meadowfoam-DMS Integration Notes
 =======
 
 Meadowfoam-DMS (``meadowfoam``) is a flat hard block for the sensor's logic
-die, one per chip. It contains 53,860 cells after synthesis and 64,309
-placed cells after layout (run R7, release 1.1), with ten
+die, one per chip. It contains 54,256 cells after synthesis and 64,202
+placed cells after layout (run R11, release 1.3), with ten
 ``RM_IHPSG13_1P_512x64_c2_bm_bist`` macros, and runs from one 1.2 V supply
 (``VDD``, ``VSS``). The outline is fixed at 1,831.20 x 2,570.40 um; the LEF
 abstract gives it with every pin, and the pin file (``flow/meadowfoam.pins``)
@@ -247,8 +247,8 @@ held low. The macros are covered by MBIST instead. Table 5 gives the modes.
    Capture      1               0                 the same 40 ns waveform
    ===========  ==============  ================  ============================================
 
-The chains hold 1,101 or 1,102 flip-flops each (8,814 in all, runs R5 and
-R7, ``make check-scan``), so a load or unload takes 1,102 shift clocks. They pass
+The chains hold 1,070 or 1,071 flip-flops each (8,561 in all, run R11,
+``make check-scan``), so a load or unload takes 1,071 shift clocks. They pass
 from ``tck`` to ``clk`` and from ``clk`` to ``axil_aclk`` through lockup
 latches, and the TAP's falling-edge flip-flop heads chain 0. The tester
 shifts at 25 MHz (40 ns) with one waveform on all three clock ports and
@@ -262,7 +262,7 @@ first to the last). The head of chain 0, the TAP's falling-edge flip-flop,
 takes ``scan_in[0]`` and ``scan_enable`` through latches that close on the
 rising edge of ``tck``, so ``tck`` may lag the earliest port by about 32 ns
 (specification, section 6.2). Both orders pass the shift simulation on the
-placed netlist of release 1.3 (trial H3). Scan inputs and
+final netlist of release 1.3 (run R11). Scan inputs and
 outputs are budgeted at 40% of the 40 ns period. The functional, shift and
 MBIST modes are signed off. Capture is not a separate sign-off mode, and its
 paths are the functional paths at the 40 ns period. In capture, the first
@@ -307,7 +307,7 @@ readout and the ISP, and what they see.
                                                    shorter period a start of frame can meet the fourth flush line)
    Blanking of under four line times               a start of frame that meets a flush line waits for its last beat,
                                                    at most one line length in beats (960 clocks at 1,920 pixels)
-   New line length or frame height                 ``s_axis_tready`` low at the next start of frame until four flush
+   New line length or frame height                 ``s_axis_tready`` low from the end of the frame until four flush
                                                    lines of the old geometry have run
    ``m_axis_tready`` low                           the output stage buffers two beats, then the pipeline stalls and
                                                    ``s_axis_tready`` falls on the next clock
@@ -351,56 +351,38 @@ that has a load annotated.
 10 Figures of the release run
 =============================
 
-Table 8 gives what the project's own checks measured on the release run
-of release 1.1 (run R7: ``make signoff`` once from a clean checkout of
-commit ``6c372b0`` with an empty build folder). Its power figures were
-computed at the typical corner on the routed database with the wire
-parasitics estimated from the cell positions, and its drop and current
-figures rest on 1.25 times them. The README gives the
-sign-off command's verdict on that run, release 1.0's figures (run R5)
-beside them, and what stays open.
+Table 8 gives what the project's own checks measured on the release run of
+release 1.3 (run R11: ``make signoff`` from a clean checkout with a build
+folder that started empty, ending at commit ``d3c1eb1``). Its power figures
+are computed at the typical corner on the routed database's own nominal
+extraction, and its drop and current figures rest on 1.25 times them. The
+README gives the sign-off command's verdict on that run, the figures of the
+earlier releases beside them, and what stays open. Detailed placement and
+the tree stage, run a second time from their inputs in the same run, wrote
+the same databases (``make place-repeat``, ``make cts-repeat``), and the
+repair leaves every slew and capacitance at least 10% below its limit in the
+flow's view.
 
-Release 1.0's figures hold for run R5's layout. A rebuild of that release
-on another machine of the same kind, from a clean checkout with an empty
-build folder, drew another layout from the clock-tree stage on and failed
-the sign-off command's electrical check on one SRAM output
-(``u_merged_linebuf/u_upper_even/u_sram/u_macro/A_DOUT[30]``, 64.19 fF
-against 64 fF). A chip team that rebuilds release 1.0 must therefore
-compare its databases with run R5's (SHA-256 in the README) and may not
-get a signed-off layout. Release 1.1's stages repeated from a clean
-checkout on this machine (run R7 drew run R6's databases up to
-``5_6_touch.odb``), and its repair leaves 10% below each slew and
-capacitance limit.
-
-.. table:: Table 8. Measured figures, run R7
+.. table:: Table 8. Measured figures, run R11
 
    ==============================================  =================================================================================
    Figure                                          Value
    ==============================================  =================================================================================
-   Peak power, typical corner, workload            194.22 mW (clock tree 26.37 mW, macros 88.00 mW)
-   Peak power, typical corner, MBIST on all ten    141.88 mW (clock tree 21.49 mW, macros 86.18 mW)
-   Static drop at 1.25 times the workload peak     10.40 mV on VDD, 11.43 mV on VSS, the five taps a rail as sources
-   Static drop at 1.25 times the MBIST peak        6.09 mV on VDD, 6.81 mV on VSS
-   Largest current in one grid segment             30.3 mA on VDD and 34.8 mA on VSS at 1.25 times the workload peak
-   Largest current through one tap                 63.24 mA on VDD and 65.97 mA on VSS at 1.25 times the workload peak (section 4)
-   ``clk`` insertion delay, slow corner            3.445 ns mean over 8,501 registers, 0.781 ns between earliest and latest
-   ``axil_aclk`` insertion delay, slow corner      3.674 ns mean over 202 registers, 0.023 ns spread
-   ``tck`` insertion delay, slow corner            0.602 ns mean over 113 registers, 0.177 ns spread
-   Skew between ``clk`` and ``axil_aclk`` pins     ``axil_aclk`` at most 0.350 ns later and 0.353 ns earlier (section 2)
+   Peak power, typical corner, workload            174.33 mW (clock tree 33.88 mW, macros 61.60 mW)
+   Peak power, typical corner, MBIST on all ten    146.87 mW (clock tree 27.75 mW, macros 86.18 mW)
+   Static drop at 1.25 times the workload peak     10.40 mV on VDD, 11.44 mV on VSS, the five taps a rail as sources
+   Static drop at 1.25 times the MBIST peak        6.59 mV on VDD, 7.47 mV on VSS
+   Largest current in one grid segment             27.0 mA on VDD and 31.5 mA on VSS at 1.25 times the workload peak
+   Largest current through one tap                 57.16 mA on VDD and 58.96 mA on VSS at 1.25 times the workload peak (section 4)
+   ``clk`` insertion delay, slow corner            2.473 ns mean over 8,248 registers, 0.370 ns between earliest and latest
+   ``axil_aclk`` insertion delay, slow corner      2.578 ns mean over 202 registers, 0.035 ns spread
+   ``tck`` insertion delay, slow corner            0.510 ns mean over 115 registers, 0.057 ns spread
+   Skew between ``clk`` and ``axil_aclk`` pins     ``axil_aclk`` at most 0.337 ns later and 0.403 ns earlier (section 2)
    ==============================================  =================================================================================
 
-The ``clk`` and ``axil_aclk`` register means differ by 0.229 ns at the slow
+The ``clk`` and ``axil_aclk`` register means differ by 0.105 ns at the slow
 corner, the imbalance that the block's two trees leave between the pins
-(section 2). The ``clk`` spread includes 65 capture registers that the last
-stage clocks up to 0.37 ns later on purpose (specification, section 5.5),
-and the ``tck`` spread the TAP's ``tdo`` flip-flop, clocked 0.10 ns later.
-
-On release 1.2's release run (run R10) every figure of Table 8 is the
-same, but the MBIST peak (141.89 mW), the MBIST drop on VSS (6.82 mV),
-the largest VSS tap current (65.98 mA) and the skew between the ``clk``
-and ``axil_aclk`` pins (``axil_aclk`` at most 0.352 ns later); the change
-adds two flip-flops on the ``clk`` tree's leaves, so the ``clk`` mean
-counts 8,503 registers (Run R10 record, section 3).
+(section 2).
 
 11 Port budgets by mode
 =======================
@@ -532,49 +514,43 @@ The routed GDS carries no metal fill. Table 13 gives the density of each metal
 layer of the routed GDS, over the whole block and in the densest and the
 least dense 800 x 800 um window on a 20 um step, as routed and after the
 kit's own fill script has been run on a copy (``make metal-density``, run
-R7). The SRAM macros' own shapes are counted. The kit's rules are a global
+R11). The SRAM macros' own shapes are counted. The kit's rules are a global
 density of 35% to 60% on Metal1 to Metal5 (Mn.j, Mn.k), 25% to 75% in every
 800 x 800 um window (MnFil.h, MnFil.k), and 25% to 70% on TopMetal1 (TM1.c,
 TM1.d). The window figures lie within 2.5 points of those of any window
 between the steps.
 
-.. table:: Table 13. Metal density, run R7
+.. table:: Table 13. Metal density, run R11
 
    ===========  ========  =============  ============  ==============  =============  ===================
    Layer        Block     Worst window   Least window  Block, filled   Worst, filled  Least window, filled
    ===========  ========  =============  ============  ==============  =============  ===================
-   Metal1       26.81%    34.48%         21.32%        27.92%          35.07%         21.73%
-   Metal2       17.41%    33.34%         6.90%         22.92%          35.34%         11.67%
-   Metal3       20.83%    38.35%         9.70%         24.01%          38.71%         12.18%
-   Metal4       20.70%    40.90%         6.12%         25.40%          43.46%         11.27%
-   Metal5       54.03%    72.45%         46.24%        56.27%          72.97%         47.44%
+   Metal1       26.72%    34.57%         21.03%        27.84%          35.06%         21.45%
+   Metal2       17.79%    33.10%         7.53%         22.86%          35.00%         12.38%
+   Metal3       20.86%    36.87%         9.01%         24.22%          38.02%         12.43%
+   Metal4       20.57%    40.66%         5.09%         25.61%          43.57%         10.95%
+   Metal5       53.98%    71.76%         46.16%        56.21%          73.17%         47.37%
    TopMetal1    21.15%    23.50%         19.65%        26.61%          29.26%         23.47%
    ===========  ========  =============  ============  ==============  =============  ===================
 
 Every maximum is met, as routed and after fill. The densest Metal5 window
-(72.45%, at 1,005.6 x 885.2 um) stays under the 75% of M5Fil.k, and the
-block's Metal5 (54.03%) under the 60% of M5.k. The kit's fill brings
+(71.76%, at 1,005.6 x 885.2 um) stays under the 75% of M5Fil.k, and the
+block's Metal5 (53.98%) under the 60% of M5.k. The kit's fill brings
 TopMetal1 over its minimum of 25% (TM1.c). Metal1 to Metal4 stay under
 their global minimum of 35% (Mn.j) and under the window minimum of 25%
 (MnFil.h) even after the kit's fill at its default spacing, and the least
-dense windows lie along the west and south edges. On release 1.2's routed
-GDS (run R10) every figure of Table 13 lies within 0.04 points of release
-1.1's (Run R10 record, Table 4). The block's own fill
-(section 14) is therefore denser than the kit's default. On run R6's GDS every figure was within 0.05
-points of these, and on run R5's within 0.2 points, where the kit's density
-deck (``run_drc.py --density_only``) gave the same block densities to two
-decimals and flagged the same minimums. Below the metal, release 1.2's
-routed block holds 32.84% Activ, under the kit's global minimum of 35%
-(AFil.g), and 24.38% GatPoly, over its minimum of 15% (GFil.g).
+dense windows lie along the west edge. The block's own fill (section 14) is
+therefore denser than the kit's default. Below the metal, the routed block
+holds 32.85% Activ, under the kit's global minimum of 35% (AFil.g), and
+24.43% GatPoly, over its minimum of 15% (GFil.g).
 
 14 Fill
 =======
 
-The block is handed over with its own fill, which meets every density rule
-of the kit by itself, over the block and in every 800 x 800 um window,
-Activ and GatPoly included. ``make metal-fill`` makes it in three steps
-from the routed GDS and database in ``build/final`` (``FILL_GDS`` and
-``FILL_ODB`` name others):
+The block's own fill meets every density rule of the kit by itself, over the
+block and in every 800 x 800 um window, Activ and GatPoly included. ``make
+metal-fill`` makes it in three steps from the routed GDS and database in
+``build/final`` (``FILL_GDS`` and ``FILL_ODB`` name others):
 
 1. Filler cells are replaced by the kit's decap cells in a copy of the
    database, which is written with its DEF and netlist to ``build/fill``.
@@ -583,18 +559,19 @@ from the routed GDS and database in ``build/final`` (``FILL_GDS`` and
    TopMetal1 are drawn into the top cell of that GDS, which gives
    ``build/fill/meadowfoam.gds``.
 
-The filled database and GDS are the block's release files, so the sign-off
-command's DRC and LVS judge the filled GDS. The command accepts extra
-shapes in the top cell, but no device layer over a cell, and it holds
-every cell of the GDS to the database, which is why the decap cells enter
-the database and the Activ fill stays outside every cell. The fill shapes
-lie on the kit's filler datatype (22). The top cell also holds a nofill
-marker (datatype 23) over the whole outline on Metal1 to Metal5 and
-TopMetal1. No Activ or GatPoly nofill marker is drawn, since it would lie
-over the cells, so the chip's own Activ and GatPoly fill must leave the
-block's outline free. Metal5 meets its rules as routed and is not filled.
-The figures of this section come from release 1.2's layout (run R10's
-final database, trial D5 of the Trials D1 to D5 record).
+The fill is not part of ``make signoff``, so release 1.3 is handed over as
+routed, without fill, and its sign-off judges the unfilled GDS. On release
+1.2's layout the sign-off command's DRC and LVS passed on the filled GDS and
+database. The command accepts extra shapes in the top cell, but no device
+layer over a cell, and it holds every cell of the GDS to the database, which
+is why the decap cells enter the database and the Activ fill stays outside
+every cell. The fill shapes lie on the kit's filler datatype (22). The top
+cell also holds a nofill marker (datatype 23) over the whole outline on Metal1
+to Metal5 and TopMetal1. No Activ or GatPoly nofill marker is drawn, since it
+would lie over the cells, so the chip's own Activ and GatPoly fill must leave
+the block's outline free. Metal5 meets its rules as routed and is not filled.
+The figures of this section come from release 1.2's layout (run R10's final
+database, trial D5 of the Trials D1 to D5 record).
 
 The routed block holds 32.84% Activ, under the kit's global minimum of 35%
 (AFil.g). The kit's filler cells hold 29% Activ

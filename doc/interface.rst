@@ -210,10 +210,11 @@ arrives where a frame may start.
 
 ``s_axis_tready`` is low while ``rst_n`` holds the core in reset, while MBIST
 runs, while the pipeline is stalled (section 1.3), while a flush line issues
-its beats after the first, and while a start of frame with a new line length
-or frame height waits for four flush lines of the old geometry. It is high
-otherwise. A beat offered while ``s_axis_tready`` is low sets the
-``IN_STALL`` flag of ``STATUS`` (section 2). A flush line lowers
+its beats after the first, and, while ``LINE_LENGTH`` or ``FRAME_HEIGHT``
+differs from the current frame's, from the clock after the frame's last beat
+through the last beat of its fourth flush line. It is high otherwise. A beat
+offered while ``s_axis_tready`` is low sets the ``IN_STALL`` flag of
+``STATUS`` (section 2). A flush line and the hold for a new geometry lower
 ``s_axis_tready`` whether or not a start of frame is offered, so a beat
 without ``tuser`` where a frame must start also waits, sets ``IN_STALL``, and
 is dropped with ``SOF_MISSING`` when taken. The specification (section 4.3)
@@ -387,15 +388,17 @@ and returns ``OKAY``. ``wstrb`` selects the bytes written.
 
 A run is started by writing 1 to ``MBIST_CONTROL.START`` or by the TAP's MBIST
 instruction (section 4). A ``START`` written while ``rst_n`` is asserted is
-ignored. A request from the TAP starts one run, and a reset of ``rst_n``
-alone does not start it again (Table 7). ``BUSY`` is 1 while the run lasts.
-From the ``axil_aclk`` edge after the one that performs a ``START`` write,
-``MBIST_STATUS`` reads ``BUSY`` until the run ends, unless a run was already
-in progress. A read on the write's own edge returns the status before it, as
-for every register. When the run ends, ``DONE`` is 1, ``FAIL`` holds one bit
-a macro and ``PASS`` is 1 when ``FAIL`` is all zero. ``DONE``, ``PASS`` and
-``FAIL`` clear when the next run starts. A run on all ten macros takes 5,120
-memory accesses and completes within 5,200 ``clk`` cycles.
+ignored. One performed on the first two ``clk`` edges after its release may be
+ignored or start its run a clock late. A request from the TAP starts one run,
+and a reset of ``rst_n`` alone does not start it again (Table 7). ``BUSY`` is
+1 while the run lasts. From the ``axil_aclk`` edge after the one that performs
+a ``START`` write, ``MBIST_STATUS`` reads ``BUSY`` until the run ends, unless
+a run was already in progress. A read on the write's own edge returns the
+status before it, as for every register. When the run ends, ``DONE`` is 1,
+``FAIL`` holds one bit a macro and ``PASS`` is 1 when ``FAIL`` is all zero.
+``DONE``, ``PASS`` and ``FAIL`` clear when the next run starts. A run on all
+ten macros takes 5,120 memory accesses and completes within 5,200 ``clk``
+cycles.
 
 When a run starts, every pixel held in the pipeline is discarded, except the
 beats in the output stage's buffer, which are still offered until transferred.

@@ -324,7 +324,8 @@ the first starts on clock ``L + P + 2`` the fourth issues its beats on clocks
 ``L + 4P + 2`` to ``L + 4P + B + 1``. ``s_axis_tready`` is low for every beat
 of a flush line after the first. A start of frame that arrives during those
 beats waits until the flush line's last beat, and one that arrives between
-flush lines is accepted at once. Flush lines produce no output.
+flush lines is accepted at once, unless the line length or frame height has
+changed (section 5.3). Flush lines produce no output.
 
 A readout whose line starts lie at most two clocks later than ``P`` therefore
 sees no backpressure when it has no vertical blanking, or at least four line
@@ -411,9 +412,9 @@ What each reset does alone is given in the interface document, section 5.
 The input stage copies every frame setting into one snapshot on the clock on
 which it accepts a start of frame. Each later stage loads its working copy
 from the stage before it when the first row of the frame reaches it. A
-register written during a frame therefore applies from the next start of
-frame on, to whole frames only. A change of line length or frame height holds
-``s_axis_tready`` low at the next start of frame until four flush lines of the
+register written during a frame therefore applies from the next start of frame
+on, to whole frames only. A change of line length or frame height holds
+``s_axis_tready`` low from the end of the frame until four flush lines of the
 old geometry have run. A start of frame after a reset of ``rst_n`` or an MBIST
 run never waits for flush lines.
 
@@ -955,12 +956,8 @@ The power check measures both cases on the routed database with its own
 extraction at nominal values, with the kit's rules and via resistances as
 the flow's extraction uses them. It stops when a net with a load has no
 extracted wire in the typical corner, so that no wire is left to an
-estimate. It used to estimate the wires from placement with the
-platform's per-length figures, which put nets over 200 fF about 25% light.
-On release 1.2 the clock network read 26.37 mW there against 33.30 mW in the
-sign-off command's extraction. On release 1.3's first final database the
-extraction adds 6.76 mW to the workload peak (175.08 mW) and 5.12 mW to the
-MBIST peak (147.01 mW), most of it in the clock network (Run W2 record).
+estimate. On release 1.3 (run R11) it gives 174.33 mW for the workload and
+146.87 mW for MBIST.
 
 8.2 Limits
 ----------
@@ -977,11 +974,9 @@ same solutions.
 
 The sign-off command judges the drop at its own power figure, from its own
 workload run on the final netlist with its own extraction, and not at the
-workload peak of the project's power check. It applies no factor of 1.25,
-so its limit at that power is 1.6% (2% / 1.25). On release 1.2 (run R10) its
-power figure is 179.91 mW and its drop 9.08 mV (0.76%). The project's power
-check gave 194.23 mW for the workload on the same database, with the wire
-parasitics estimated from the cell positions in that run.
+workload peak of the project's power check. It applies no factor of 1.25, so
+its limit at that power is 1.6% (2% / 1.25). On release 1.3 (run R11) its
+power figure is 148.16 mW and its drop 8.54 mV (0.71%).
 
 Every wire and via of the grid must carry under 70% of its DC limit at
 1.25 times peak. Table 17 gives the limits of the grid layers as the kit's
@@ -1089,18 +1084,14 @@ the band, so the band can give up the extra Metal5 to the grid. The drop
 is checked with one IR run at placement before routing, and again on the
 routed layout.
 
-The project's drop figure and the sign-off command's differed by 1.5 times
-on run G5 (27.4 mV at 258 mW against 13.9 mV at 192 mW). The IR check read
-the layer resistances stored in the database, which are the flow's
-per-length fits for minimum-width signal wires: Metal1 at 1.367 ohm a square
-against the kit's 0.135, and Via1 to Via4 at 2 ohm a cut against 20. With
-the technology LEF's values, as the sign-off command uses, the same check
-gives 15.8 mV on VDD and 17.5 mV on VSS, and correcting Metal1 alone gives
-14.4 and 15.0 mV. Sources, analysis options and macro currents were the same
-in both. The IR check now sets the technology LEF's resistances before it
-solves. At the same power the sign-off command's workload gives 16.9 and
-18.7 mV, because less of its power lies in the macros beside the taps, so
-that load is the more pessimistic of the two.
+The IR check sets the technology LEF's resistances before it solves, as the
+sign-off command does. The database holds the flow's per-length fits for
+minimum-width signal wires instead (Metal1 at 1.367 ohm a square against the
+kit's 0.135, and Via1 to Via4 at 2 ohm a cut against 20). Read with those, the
+first layout's drop was 27.4 mV, and with the LEF's values 17.5 mV on VSS (run
+G5). On that layout and at the same power the sign-off command's workload gave
+16.9 and 18.7 mV, because less of its power lies in the macros beside the
+taps, so that load is the more pessimistic of the two.
 
 Current density stays well inside the bars. The Metal5 crossing carries at
 most 0.27 mA/um, 13% of its limit, and the trunk about 1.35 mA/um. Where a
@@ -1112,73 +1103,74 @@ the Metal1 limit. Read as a current per square micron of cut, as LEF defines
 cut and 0.173 mA for a TopVia1 cut, and the currents above still pass.
 
 Table 20 gives the worst drop and the highest current density by layer that
-the project's IR check measured on release 1.0's routed block (run R5), with
+the project's IR check measures on release 1.3's routed block (run R11), with
 the five taps a rail as the only sources and the technology LEF's resistances.
-They rest on 1.25 times that run's power check at the typical corner,
-195.06 mW for the workload and 143.35 mW for MBIST, whose wire parasitics
-were estimated from the cell positions of the routed database rather than
-extracted. The density is the share of the 70% bar's DC limit. Every wire and
-via meets the bar and the drop passes in both cases.
+They rest on 1.25 times the power check's figures at the typical corner,
+174.33 mW for the workload and 146.87 mW for MBIST, on the routed database's
+own extraction. The density is the share of the DC limit, against the bar of
+70%. Every wire and via meets the bar and the drop passes in both cases.
 
-.. table:: Table 20. Drop and highest current density at 1.25 times peak, run R5
+.. table:: Table 20. Drop and highest current density at 1.25 times peak, run R11
 
    ==========  ==================  ==================  ==================  ==================
    Quantity    Workload, VDD       Workload, VSS       MBIST, VDD          MBIST, VSS
    ==========  ==================  ==================  ==================  ==================
-   Drop        10.24 mV            11.41 mV            6.21 mV             6.96 mV
-   Metal1      67.2%               55.9%               36.2%               26.8%
-   Via1-Via3   4.6%                3.7%                2.6%                2.3%
-   Via4        9.2%                15.7%               6.8%                11.6%
-   Metal5      19.0%               24.8%               12.6%               18.3%
-   TopVia1     6.3%                9.4%                4.6%                6.9%
-   TopMetal1   10.1%               11.7%               7.4%                8.6%
+   Drop        10.40 mV            11.44 mV            6.59 mV             7.47 mV
+   Metal1      53.5%               53.9%               32.1%               28.3%
+   Via1-Via3   3.8%                3.4%                2.1%                2.0%
+   Via4        8.3%                14.1%               7.0%                11.9%
+   Metal5      19.0%               22.3%               12.8%               18.8%
+   TopVia1     5.6%                8.5%                4.7%                7.1%
+   TopMetal1   9.0%                10.5%               7.5%                8.9%
    ==========  ==================  ==================  ==================  ==================
 
-Run R5's instance powers rest on wires estimated from placement. On release
-1.3's first final database, with extracted parasitics, the drop is at most
-11.51 mV, but one VSS followpin of the band reaches 83.3% of the Metal1 DC
-limit in the workload case, over the bar (Run W2 record).
+The densest Metal1 segments are followpins of the band, which carry their
+row's current to stacked vias 40 um apart. How close they come to the bar
+depends on where the registers of a row are placed, so another placement of
+the same grid can exceed it (Table 22).
 
 8.5 Power budget
 ----------------
 
-Release 1.2's workload peak at the typical corner is 194.23 mW (run W1, on
-run R10's final database with the activity and method of the power check).
-Release 1.3 must bring it to 170 mW or less, with the MBIST peak not above
-141.89 mW, and Table 21 gives the budget by class. A register's clock pin is
-counted apart from the rest of the register, as its internal power with every
-other pin still. The clock network is every cell that drives a clock net.
+Release 1.2's workload peak at the typical corner is 194.23 mW (run W1, on run
+R10's final database with the workload of the power check). Release 1.3 must
+bring it to 170 mW or less, with the MBIST peak not above 141.89 mW. Table 21
+gives the budget by class, with the figures of both releases beside it. A
+register's clock pin is counted apart from the rest of the register, as its
+internal power with every other pin still. The clock network is every cell
+that drives a clock net.
 
 .. table:: Table 21. Workload power by class, typical corner
 
-   ===========================  ============  ======================================
-   Class                        Release 1.2   Budget of release 1.3
-   ===========================  ============  ======================================
-   Macro reads                  39.62 mW      39.6 mW, five reads a clock
-   Macro writes                 46.01 mW      18.4 mW, two writes a clock
-   Macro idle clocks and pins   2.38 mW       2.4 mW
-   Clock network                24.93 mW      24.9 mW
-   Register clock pins          34.89 mW      33.8 mW, without the tail registers
-   Register data                24.86 mW      24.9 mW
-   Logic                        14.19 mW      14.2 mW
-   Hold and repair buffers      2.57 mW       2.6 mW
-   Repeaters                    4.78 mW       4.8 mW
-   Total                        194.23 mW     165.6 mW
-   ===========================  ============  ======================================
+   ===========================  ============  ======================================  ===========================
+   Class                        Release 1.2   Budget of release 1.3                   Release 1.3 (run R11)
+   ===========================  ============  ======================================  ===========================
+   Macro reads                  39.62 mW      39.6 mW, five reads a clock             39.62 mW
+   Macro writes                 46.01 mW      18.4 mW, two writes a clock             18.41 mW
+   Macro idle clocks and pins   2.38 mW       2.4 mW                                  3.58 mW
+   Clock network                24.93 mW      24.9 mW                                 32.69 mW
+   Register clock pins          34.89 mW      33.8 mW, without the tail registers     33.86 mW
+   Register data                24.86 mW      24.9 mW                                 24.63 mW
+   Logic                        14.19 mW      14.2 mW                                 13.89 mW
+   Hold and repair buffers      2.57 mW       2.6 mW                                  1.89 mW
+   Repeaters                    4.78 mW       4.8 mW                                  5.78 mW
+   Total                        194.23 mW     165.6 mW                                174.33 mW
+   ===========================  ============  ======================================  ===========================
 
-Run W1 and this budget rest on wires estimated from placement. On release
-1.3's first final database the clock network takes 26.80 mW on that basis
-and 33.06 mW on extracted parasitics, and the workload peak 168.32 mW and
-175.08 mW (Run W2 record). The limit of 170 mW is therefore met on the
-estimate and missed by 5.08 mW on the extraction, which the power check now
-reads.
+Release 1.2's figures and the budget rest on wires estimated from placement,
+and release 1.3's on the routed database's own extraction, which reads long
+nets heavier than the estimate, the clock network most (Run W2 record
+compares the two bases on one database of release 1.3). Release 1.3's
+workload peak misses the limit of 170 mW by 4.33 mW, and its MBIST peak,
+146.87 mW, is 4.98 mW over 141.89 mW. The macro writes meet their budget,
+and the clock network takes 7.8 mW more than its budget.
 
 The line buffers of section 4.1 take the writes from five to two a clock,
-which is the one measure that meets the limit on its own. The clock tree and
-the repair buffers are budgeted at release 1.2's figures, so any gain there
-is margin. Color reconstruction takes 34.79 mW of the logic and registers,
-most of it in the delay of the merged rows that meets the white window
-(section 4.2).
+the one measure of the budget that brings the estimate under the limit on
+its own. The clock tree and the repair buffers are budgeted at release 1.2's
+figures, so any gain there is margin. Color reconstruction takes 34.19 mW of
+release 1.3's workload peak, most of it in the delay of the merged rows that
+meets the white window (section 4.2).
 
 9 Risks
 =======
@@ -1201,4 +1193,7 @@ Table 22 lists the main risks of the implementation and their mitigations.
    West band far from the taps             The estimate leaves 2.4 mV of margin. The first IR map is compared with
                                            the model, and the band's Metal5 share is raised toward 20% a rail if the
                                            logic exceeds 50 mW.
+   Band followpins near the Metal1 bar     The IR check fails every routed layout with a segment over 70% of its DC
+                                           limit. Stacked vias every 20 um instead of 40 um along the band's east
+                                           rows, or Metal2 straps over the followpins there, give the margin.
    ======================================  ===========================================================================

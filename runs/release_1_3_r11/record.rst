@@ -125,6 +125,47 @@ Figures of the own checks:
    clock pair        axil_aclk may lag clk by 0.337 ns and lead it by 0.403 ns (func, fast corner)
    netlist MBIST     done after about 5142 clk, MBIST_STATUS 0x00000006, macros 0 to 9 passed
 
+The figures behind the integration notes' Tables 8 and 13 and the
+specification's Table 20 come from the own checks' logs of the run
+(``build/ownchecks/own_checks_main.log`` and ``own_checks_density.log``).
+The lines follow, with the IR check's highest density of each layer gathered
+into one table for both cases:
+
+.. code-block:: text
+
+   clk        slow   8248 registers  insertion mean  2.473  min  2.324  max  2.694  skew  0.370 ns
+   axil_aclk  slow    202 registers  insertion mean  2.578  min  2.563  max  2.597  skew  0.035 ns
+   tck        slow    115 registers  insertion mean  0.510  min  0.475  max  0.531  skew  0.057 ns
+   scan_shift: chain 0: 1071 flip-flops shift, 1071 stitched   (chains 1 to 7: 1070 each)
+   Case        Internal Switching   Leakage     Clock    Macros     Total
+   workload       59.12     19.71     0.024     33.88     61.60    174.33
+   mbist          32.34      0.58     0.015     27.75     86.18    146.87
+   EM analysis, workload   VDD Maximum current 2.70e-02 A    VSS Maximum current 3.15e-02 A
+
+   Rail  Layer      Workload   MBIST
+   VDD   Metal1     53.5%      32.1%
+   VDD   Via1-3      3.8%       2.1%
+   VDD   Via4        8.3%       7.0%
+   VDD   Metal5     19.0%      12.8%
+   VDD   TopVia1     5.6%       4.7%
+   VDD   TopMetal1   9.0%       7.5%
+   VSS   Metal1     53.9%      28.3%
+   VSS   Via1-3      3.4%       2.0%
+   VSS   Via4       14.1%      11.9%
+   VSS   Metal5     22.3%      18.8%
+   VSS   TopVia1     8.5%       7.1%
+   VSS   TopMetal1  10.5%       8.9%
+
+   Layer        Block   Worst at (x, y) um           Least at (x, y) um          Filled   worst   least
+   Activ       32.85%  35.26% (665.6, 165.2)        32.46% (1025.6, 1765.2)      32.85%  35.26%  32.46%
+   GatPoly     24.43%  28.38% (25.6, 1745.2)        20.92% (1025.6, 945.2)       24.43%  28.38%  20.92%
+   Metal1      26.72%  34.57% (1005.6, 425.2)       21.03% (5.6, 1765.2)         27.84%  35.06%  21.45%
+   Metal2      17.79%  33.10% (1025.6, 885.2)        7.53% (5.6, 1765.2)         22.86%  35.00%  12.38%
+   Metal3      20.86%  36.87% (1025.6, 885.2)        9.01% (5.6, 645.2)          24.22%  38.02%  12.43%
+   Metal4      20.57%  40.66% (1025.6, 885.2)        5.09% (25.6, 1765.2)        25.61%  43.57%  10.95%
+   Metal5      53.98%  71.76% (1005.6, 885.2)       46.16% (5.6, 5.2)            56.21%  73.17%  47.37%
+   TopMetal1   21.15%  23.50% (1025.6, 25.2)        19.65% (965.6, 1765.2)       26.61%  29.26%  23.47%
+
 4 Not run
 =========
 

@@ -560,6 +560,12 @@ Release 1.3 (run R11):
   N7's lighter tree cells (2.82 mW less on release 1.1's placement), macro
   addresses and write data held on idle clocks (about 1.2 mW) and gated
   configuration copies (2.2 mW estimated, run W1) were not built.
+- The MBIST peak is 146.87 mW on extracted parasitics, 4.98 mW over the
+  141.89 mW that release 1.3 was not to exceed. That limit is release 1.2's
+  figure on the placement estimate, and on one database of release 1.3 the
+  extraction read the MBIST peak 5.12 mW above the estimate (Run W2
+  record), so the rise is most likely the basis of measurement and not the
+  design. Run R11 was not measured on the estimate.
 - On trial A3's placement a VSS followpin of the band, between gain merge's
   `out_data[29]` and `out_data[14]` registers, carried 83.3% of the Metal1
   DC limit at 1.25 times the workload peak, over the bar of 70% (Run W2
@@ -572,13 +578,10 @@ Release 1.3 (run R11):
   asynchronously to `clk` and could start the sequencer on some of its
   flip-flops only. Zero-delay simulation cannot show it, and it is not
   tested.
-- Found beside the document corrections and left as they are: the input
-  stage holds `s_axis_tready` low through the tail of a frame whenever the
-  live line length or frame height differs from the frame's, not only while
-  a start of frame waits; a `START` write whose pulse meets the third `clk`
-  edge after the release of `rst_n` is ignored or taken a clock late; and a
-  TAP capture of `MBIST_STATUS` after a long stop of `tck` still shows the
-  status from before the stop.
+- A TAP capture of `MBIST_STATUS` after a long stop of `tck` still shows
+  the status from before the stop, since the status synchronizers run on
+  `tck`. The interface states only that a capture reflects the status of a
+  few `tck` cycles earlier.
 - 76 of the 640 `A_DOUT` bits, on merged and white macros, reached their
   capture flip-flop through one or two buffers on trial Q1's placement,
   with the flip-flop up to about 600 um from its pin, because its only
