@@ -762,6 +762,16 @@ parasitics.
      - 0
      - 57%
      - Run R11
+   * - R12
+     - ``8ca9b16``
+     - release run of release 1.3.1 (documents and one comment on release 1.3): ``make signoff`` from a clean checkout in a build folder that started empty (stages at ``9564e71``), then ``--release``; every database and the GDS digest equal run R11's; SIGNOFF PASS, 29 checks pass, ``--release`` 30; 54 of 54 own verdicts pass
+     - +0.349
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 57%
+     - Run R12
 
 Own checks on the placed netlist are recorded in Own Checks on the Placed
 Netlist (runs C1 and C2): the reset X check and the netlist MBIST pass, the
@@ -926,3 +936,11 @@ verdicts.
      - ``cba0cb3``
      - SIGNOFF PASS, 30 checks pass; rebuilt, levels, faults and record not applicable; ``--release``: SIGNOFF PASS, 31 checks pass
      - setup +0.231 / +0.339 / +0.336 ns func / bist / shift; hold +0.0496 ns fast; ``frozen`` 0 changes on release 1.1's base layers, ports, pins, pin order, outline and TopVia1 to TopMetal2; ``equiv`` and ``rtl`` on the changed RTL; DRC clean, LVS match; drop 9.08 mV (0.76%)
+   * - every check, ``make signoff`` from a clean checkout in a build folder that started empty (run R11, the release run of release 1.3), then ``--release`` on its build folder
+     - ``d3c1eb1``
+     - SIGNOFF PASS, 29 checks pass; frozen, rebuilt, levels, faults and record not applicable; ``--release``: SIGNOFF PASS, 30 checks pass
+     - setup +0.349 / +0.378 / +0.880 ns func / bist / shift; hold +0.051 ns fast; DRC clean, LVS match; drop 8.54 mV (0.71%); sign-off power 148.16 mW
+   * - every check, ``make signoff`` from a clean checkout in a build folder that started empty (run R12, the release run of release 1.3.1), then ``--release`` on its build folder
+     - ``8ca9b16``
+     - SIGNOFF PASS, 29 checks pass; frozen, rebuilt, levels, faults and record not applicable; ``--release``: SIGNOFF PASS, 30 checks pass
+     - run R11's databases, GDS digest and recorded figures
