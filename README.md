@@ -20,7 +20,8 @@ in [its record's picture](runs/release_1_2_r10/layout.png).
 
 ## Status
 
-Release 1.3.1 is signed off on run R12, made at commit `8ca9b16`. It
+Release 1.3.1 is signed off on run R12, made at commit `8ca9b16`, and the
+commits after it change the README and run records only. It
 corrects release 1.3's documents and one comment, and its layout is release
 1.3's: run R12, `make signoff` from a clean checkout with a build folder
 that started empty, drew every database of run R11 bit for bit and a GDS
