@@ -23,6 +23,8 @@ if {![file exists $env(TYPICAL_SPEF)]} {
   error "typical_extract: no parasitics written for $env(TYPICAL_ODB)"
 }
 
-# The file declares the divider "|" and escapes every slash in a name, and the
-# power checks read it back with read_flat_spef (flow/scripts/flat_spef.tcl).
+# The file declares the divider "|" and escapes every slash in a name
+# (flow/scripts/flat_spef.tcl says why). scripts/peak_power.tcl and
+# scripts/power_split.tcl read it with read_typical_parasitics
+# (scripts/typical_parasitics.tcl).
 puts "typical_extract: $env(TYPICAL_SPEF)"

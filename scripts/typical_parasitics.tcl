@@ -13,9 +13,10 @@ proc read_typical_parasitics {spef tag} {
     return "no parasitics in $spef"
   }
 
-  # Read under the session's divider "/" (typical_extract.tcl says why). With
-  # -name as well, the file is annotated but the typ scene's power does not
-  # use it, so -corner stands alone.
+  # Read under the session's divider "/": under "|" the names that the tree
+  # stage gives after a gated net, which hold a slash, are not found
+  # (flow/scripts/flat_spef.tcl). With -name as well, the file is annotated
+  # but the typ scene's power does not use it, so -corner stands alone.
   utl::teeStringBegin
   set status [catch {read_spef -corner typ $spef} message]
   set log [utl::teeStringEnd]
