@@ -772,6 +772,16 @@ parasitics.
      - 0
      - 57%
      - Run R12
+   * - R13
+     - ``225df79``
+     - release run of release 1.3.2 (two comments on release 1.3.1): ``make signoff`` from a clean checkout in a build folder that started empty, then ``--release``; every database and the GDS digest equal runs R11's and R12's; SIGNOFF PASS, 29 checks pass, ``--release`` 30; 54 of 54 own verdicts pass
+     - +0.349
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 57%
+     - Run R13
 
 Own checks on the placed netlist are recorded in Own Checks on the Placed
 Netlist (runs C1 and C2): the reset X check and the netlist MBIST pass, the
@@ -942,5 +952,9 @@ verdicts.
      - setup +0.349 / +0.378 / +0.880 ns func / bist / shift; hold +0.051 ns fast; DRC clean, LVS match; drop 8.54 mV (0.71%); sign-off power 148.16 mW
    * - every check, ``make signoff`` from a clean checkout in a build folder that started empty (run R12, the release run of release 1.3.1), then ``--release`` on its build folder
      - ``8ca9b16``
+     - SIGNOFF PASS, 29 checks pass; frozen, rebuilt, levels, faults and record not applicable; ``--release``: SIGNOFF PASS, 30 checks pass
+     - run R11's databases, GDS digest and recorded figures
+   * - every check, ``make signoff`` from a clean checkout in a build folder that started empty (run R13, the release run of release 1.3.2), then ``--release`` on its build folder
+     - ``225df79``
      - SIGNOFF PASS, 29 checks pass; frozen, rebuilt, levels, faults and record not applicable; ``--release``: SIGNOFF PASS, 30 checks pass
      - run R11's databases, GDS digest and recorded figures

@@ -12,7 +12,7 @@ register file, March C- memory BIST, an IEEE 1149.1 TAP and full scan.
 ![Routed layout](runs/release_1_3_r11/layout.png)
 
 The picture shows the routed layout of run R11, the release run of release
-1.3, which run R12 drew again for release 1.3.1: the SRAM column on the east edge in five facing pairs, the channel
+1.3, which runs R12 and R13 drew again for releases 1.3.1 and 1.3.2: the SRAM column on the east edge in five facing pairs, the channel
 cells between them, and the logic band to the west in data-flow order (gain
 merge at the top, white reconstruction, color reconstruction, and the
 register file, TAP and MBIST along the south edge). Release 1.2's layout is
@@ -20,26 +20,34 @@ in [its record's picture](runs/release_1_2_r10/layout.png).
 
 ## Status
 
-Release 1.3.1 is signed off on run R12, made at commit `8ca9b16`, and the
-commits after it change the README and run records only. It
-corrects release 1.3's documents and one comment, and its layout is release
-1.3's: run R12, `make signoff` from a clean checkout with a build folder
-that started empty, drew every database of run R11 bit for bit and a GDS
-equal to run R11's with the writer's dates set to zero, and the sign-off
-command recorded the same figures. It gave `SIGNOFF PASS meadowfoam: 29
-passed; not applicable: frozen, rebuilt, levels, faults, record`, and
-`signoff run signoff/meadowfoam.toml --release` on its build folder gave
-`SIGNOFF PASS meadowfoam: 30 passed; not applicable: frozen, rebuilt,
-levels, faults`. The own scripts beside it gave 54 of 54 verdicts PASS,
-each figure equal to run R11's, and `make signoff` ended with exit status 0.
-CI (`.ci/run` from a clean clone with an empty HOME) passed at `8ca9b16`
-in 548 s beside run R12's global routing. The
-figures below are run R11's unless a row names run R12 (Run R12 record,
-in `runs/release_1_3_1_r12/record.rst`). The interface now states when the
-hold for a new line length or frame height lowers `s_axis_tready` and that
-a `START` on the first two `clk` edges after the release of `rst_n` may be
-ignored or start its run a clock late, and the specification's power, drop
-and current-density figures are release 1.3's.
+Release 1.3.2 is signed off on run R13, made at commit `225df79`, and the
+commits after it change the README and run records only. It corrects two
+comments of release 1.3.1, in `scripts/typical_extract.tcl` and
+`scripts/typical_parasitics.tcl`, which now name the reader of the typical
+parasitics and the reason for the session's divider, and its layout is
+release 1.3's: run R13, `make signoff` from a clean checkout with a build
+folder that started empty, drew every database of runs R11 and R12 bit for
+bit and a GDS equal to theirs with the writer's dates set to zero, and the
+sign-off command recorded the same figures. It gave `SIGNOFF PASS
+meadowfoam: 29 passed; not applicable: frozen, rebuilt, levels, faults,
+record`, and `signoff run signoff/meadowfoam.toml --release` on its build
+folder gave `SIGNOFF PASS meadowfoam: 30 passed; not applicable: frozen,
+rebuilt, levels, faults`. The own scripts beside it gave 54 of 54 verdicts
+PASS, each figure equal to run R12's, and `make signoff` ended with exit
+status 0. CI (`.ci/run` from a clean clone with an empty HOME) passed at
+`225df79` in 656 s beside run R13's placement and tree stages. The figures
+below are run R11's unless a row names run R12 or R13 (Run R13 record, in
+`runs/release_1_3_2_r13/record.rst`).
+
+Release 1.3.1 is signed off on run R12, made at commit `8ca9b16`. The
+commits after it up to `f10e97a` change the README only. It corrects release 1.3's documents and one comment, and its layout is release
+1.3's: run R12 drew every database of run R11 bit for bit and gave the same
+verdicts (Run R12 record, in `runs/release_1_3_1_r12/record.rst`). The
+interface now states when the hold for a new line length or frame height
+lowers `s_axis_tready` and that a `START` on the first two `clk` edges
+after the release of `rst_n` may be ignored or start its run a clock late,
+and the specification's power, drop and current-density figures are
+release 1.3's.
 
 Release 1.3 is signed off on run R11, made at commit `d3c1eb1`. The
 commits after it up to `4820f75` change documents, records, the pending
@@ -498,7 +506,10 @@ clean clone with an empty build folder on run R11's machine, five commits
 later and with documents and one comment changed. Every database from
 synthesis to `6_final.odb` equals run R11's (`1_synth.v` once its
 source paths are those of run R11's clone), and the GDS digest is run
-R11's, `8f5a72ad8ef9946e` (Run R12 record, section 1).
+R11's, `8f5a72ad8ef9946e` (Run R12 record, section 1). Run R13, release
+1.3.2's release run, did the same again from a clean clone at `225df79`,
+with two comments changed: every database and the GDS digest equal runs
+R11's and R12's (Run R13 record, section 1).
 
 What does not repeat, or was not tried: release 1.2's detailed placement
 stage calls the tool's mirroring step once, whose order follows memory
@@ -551,7 +562,7 @@ off.
 | `make metal-fill`, `make check-metal-fill` | the block's own fill in `build/fill/`: filler cells swapped for the kit's decap cells in a copy of the database up to 36% Activ (`scripts/metal_fill_cells.py`, `.tcl`), that database streamed, and Activ fill outside every cell with metal fill on Metal1 to Metal4 and TopMetal1 in the top cell, kept 2 um from clock wires and clear of nets under 0.6 ns of setup slack (383 s on 4 threads, trial D5); then every density minimum and maximum of the kit, Activ and GatPoly included, over the block and in every 800 um window. `check-metal-fill-fault` runs the check on the routed GDS and must fail on AFil.g among others, `metal-fill-cells-fault` must stop on a filler cell named one site away (integration notes, section 14), and `metal-fill-spef-fault` must stop the guarded nets' session on a copy of the unfilled SPEF with the old divider |
 | `make metal-fill-timing`, `make metal-fill-drc` | the worst paths of each mode at the slow and fast corners without and with the fill drawn as a grounded net, failing on negative slack with fill or on more than 0.010 ns of hold lost at a listed endpoint (`metal-fill-timing-fault` must fail, and `metal-fill-timing-spef-fault` must stop a session on a copy of the filled SPEF with the old divider), and the kit's DRC on the filled GDS (about 45 minutes), which fails on any rule outside those listed; `metal-fill-drc-fault` judges a log with a fill spacing error and must fail |
 | `make views` | hand-off views in `build/views/`: netlists, LEF abstract, SPEF, Liberty and the SDC of each mode at the slow, typical and fast corners, each corner in a session of its own. The netlist is flat and the tree stage names buffers after gated nets, so each SPEF declares the divider `\|` and escapes every slash in a name (`flow/scripts/flat_spef.tcl`). The sessions that read it for the SDC and Liberty, and those of `make clock-pair-skew` and the fill targets, stop on a reader warning or a driver with a load but without parasitics, and the check also reads each SPEF with the logical netlist alone in OpenSTA. `views-fault` must fail on a copy whose abstract lost a pin, and the check and the timing model session on a copy whose slow SPEF has the old divider `/` |
-| `make signoff` | everything above but the fill targets, from a clean checkout, `signoff run` and, beside it, the own scripts in six groups (the gate proof, line buffers, scan, power, clock pair window, tap currents, metal density, the placement and tree-stage repeats among them), with a verdict for each; outside CI. Release 1.3's chain took 1 hour 27 minutes from an empty build folder to the GDS and 2 hours 51 minutes in all on 15 cores (run R12) |
+| `make signoff` | everything above but the fill targets, from a clean checkout, `signoff run` and, beside it, the own scripts in six groups (the gate proof, line buffers, scan, power, clock pair window, tap currents, metal density, the placement and tree-stage repeats among them), with a verdict for each; outside CI. Release 1.3's chain took 1 hour 28 minutes from an empty build folder to the GDS and 2 hours 46 minutes in all on 15 cores (run R13) |
 | `make adjust-rc-report` | `flow/scripts/extract.tcl` itself on `RC_ODB` (default `build/flow/6_final.odb`) against a nominal extraction of the same database, net by net, with the capacitance ratio of its slow and fast files (1.12 and 0.88 are meant); its `-fault` variant gives it a file without nets, which must stop it |
 | `make image`, `make congestion`, `make layout-image` | placement picture, congestion map and layout picture |
 | `make gds-digest` | SHA-256 of the final GDS with the writer's dates set to zero (`scripts/gds_digest.py`), to compare a rebuild's GDS with a release run's; it refuses a stream that is cut off or has no end record |
@@ -578,7 +589,7 @@ when the content of its inputs changes.
 
 ## Open
 
-Releases 1.3 and 1.3.1 (runs R11 and R12, one layout):
+Releases 1.3, 1.3.1 and 1.3.2 (runs R11, R12 and R13, one layout):
 
 - The workload peak is 174.33 mW on extracted parasitics, 4.33 mW over the
   release's aim of 170 mW, with the clock network at 33.88 mW. The budget
